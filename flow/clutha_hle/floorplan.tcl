@@ -31,7 +31,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # bank row
 # Even banks are mirrored so that both columns of a pair have their pins on the channel
 # between them, and neighbouring pairs abut back to back.
-set tag_y [expr {$core_y0 + $locator_height}]
+set tag_y [expr {$core_y0 + $locator_height + $macro_seam_gap}]
 for {set bank 0} {$bank < $bank_count} {incr bank} {
   set pair [expr {$bank / 2}]
   set pair_x [expr {$bank_row_x0 + $pair * $pair_width}]

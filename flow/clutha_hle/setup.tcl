@@ -14,7 +14,10 @@ set tag_cell fakeram_256x64
 set locator_cell fakeram_256x128
 set two_port_cell fakeregfile_64x64
 set sensor_cell thermal_droop_monitor
-set bank_row_height 126.0
+# The tag macro stands this far above the locator macro. Abutted, the wire from the tag's lowest M4 pin
+# broke the spacing rule against the locator's M4 obstruction in every bank (run 003).
+set macro_seam_gap 0.192
+set bank_row_height [expr {126.0 + $macro_seam_gap}]
 set channel_minimum 15.0
 set channel_density_limit 0.55
 set sensor_halo 5.0
@@ -155,8 +158,8 @@ lassign [master_size $tag_cell] bank_width tag_height
 lassign [master_size $locator_cell] locator_width locator_height
 lassign [master_size $sensor_cell] sensor_width sensor_height
 lassign [master_size $two_port_cell] two_port_width two_port_height
-if {abs($tag_height + $locator_height - $bank_row_height) > 1e-6} {
-  error "setup: tag and locator macros stack to [expr {$tag_height + $locator_height}] um, expected $bank_row_height"
+if {abs($tag_height + $locator_height + $macro_seam_gap - $bank_row_height) > 1e-6} {
+  error "setup: tag and locator macros stack to [expr {$tag_height + $locator_height + $macro_seam_gap}] um, expected $bank_row_height"
 }
 set largest_bank_area 0.0
 set bank_growth 0.0
@@ -171,7 +174,11 @@ set channel_row_width [expr {2.0 * $grown_bank_area / ($channel_density_limit * 
 set channel_width [snap_up [expr {max($channel_minimum, $channel_row_width + 2.0 * $macro_row_halo)}] $macro_x_grid]
 set channel_density [expr {2.0 * $grown_bank_area / (($channel_width - 2.0 * $macro_row_halo) * $bank_row_height)}]
 set pair_width [expr {2.0 * $bank_width + $channel_width}]
-set sensor_gap [expr {$sensor_width + 2.0 * $sensor_halo}]
+# The sensor's signal pins are M5 strips that lie on the M5 tracks only when its x is a multiple of the least
+# common multiple of the site width (0.054) and the M5 pitch (0.048); off the grid they gave 213 router markers
+# (run 003). The gap keeps one such step for the snap.
+set sensor_x_grid 0.432
+set sensor_gap [expr {$sensor_width + 2.0 * $sensor_halo + $sensor_x_grid}]
 set bank_row_width [expr {($bank_count / 2) * $pair_width + $sensor_gap}]
 set bank_row_x0 [snap_down [expr {$core_x0 + ($core_width - $bank_row_width) / 2.0}] $macro_x_grid]
 set west_band [expr {$bank_row_x0 - $core_x0}]
@@ -186,7 +193,7 @@ puts [format "setup: channel %.3f um (density %.1f%%), bank row %.3f um, bands w
   $channel_width [expr {100.0 * $channel_density}] $bank_row_width $west_band $east_band $north_band]
 
 # sensor
-set sensor_x [expr {$bank_row_x0 + ($bank_count / 4) * $pair_width + $sensor_halo}]
+set sensor_x [snap_up [expr {$bank_row_x0 + ($bank_count / 4) * $pair_width + $sensor_halo}] $sensor_x_grid]
 set sensor_y [snap_down [expr {$core_y0 + ($locator_height - $sensor_height) / 2.0}] $macro_y_grid]
 
 # The sensor's own straps take the places of the core VDD straps that its grid cuts, so that

@@ -34,7 +34,10 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
-repair_timing -setup -skip_last_gasp -max_passes 5
+# Run 003 lost about 100 ps on the window paths between placement and the extracted layout (clock skew, long
+# broadcast wires, hold cells), so placement repairs to a margin rather than to zero.
+set place_setup_margin 30
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -skip_last_gasp -max_passes 5
 estimate_parasitics -placement
 
 # detailed placement
