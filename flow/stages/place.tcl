@@ -24,6 +24,9 @@ estimate_parasitics -placement
 # repair
 # The resizer leaves a constant net alone, so the enable tree is repaired with scan_en free.
 unset_case_analysis [get_ports scan_en]
+# Sign-off wants a buffer at every port that switches (run 003: 20 ports met logic directly). The clock ports
+# keep their trees; scan_en is free here, so buffer_ports reaches it as well.
+buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout -separation 2.0 $tie_low_cell/L
 repair_tie_fanout -separation 2.0 $tie_high_cell/H
