@@ -188,7 +188,10 @@ report_corners "after setup repair"
 # The platform bars every *xp* cell and so the HB delay cells, which give hold repair several times the delay
 # of a buffer for the area.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+# Run 004 stopped on the buffer limit at 15% of the instances with -68.9 ps of hold left at FF, on the capture
+# flops of the bank outputs; run 003 had needed 5,973 cells, 11%. The limit is raised so that repair ends on
+# the margin rather than on the count.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 
 # detailed placement
 detailed_placement
