@@ -31,16 +31,70 @@ proc report_corners {step} {
 }
 report_corners "global route"
 
+# insertion match on global-route parasitics
+# The tree stage pads the axi_clk root until both means agree on placement estimates. Run 003 ended with the
+# axi_clk mean 46 ps after the clk mean once extracted, since the clk tree's wires came out faster than estimated
+# and the pad chain is all cells. The chain is trimmed or lengthened here on the routed estimate.
+proc insertion_gap {} {
+  set core_mean [mean_clock_arrival clk SS]
+  set axi_mean [mean_clock_arrival axi_clk SS]
+  puts [format "route: mean insertion at SS, clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
+  return [expr {$core_mean - $axi_mean}]
+}
+proc axi_pad_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match axi_clock_pad* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set pad_step 17.0
+set gap [insertion_gap]
+set pads [axi_pad_buffers]
+if {$gap < -$pad_step / 2.0} {
+  set count [expr {min([llength $pads], int(round(-$gap / $pad_step)))}]
+  # remove_buffers strips every buffer when its list is empty, so it is called only with names
+  if {$count > 0} {
+    remove_buffers {*}[lrange $pads 0 [expr {$count - 1}]]
+  }
+  puts "route: $count axi_clk pad buffers removed"
+} elseif {$gap > $pad_step / 2.0} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm axi_clk]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [lmap value [[$port getBBox] ll] {expr {double($value) / $dbu}}]
+  set count [expr {int(round($gap / $pad_step))}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name axi_clock_pad_route$i -location $location
+  }
+  puts "route: $count axi_clk pad buffers added"
+}
+estimate_parasitics -global_routing
+set gap [insertion_gap]
+
 # repair on global-route parasitics
-repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp -max_passes 5
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
-global_connect
-check_placement -verbose
+# Run 003 repaired to +0.1 ps here and read -109 ps after the incremental route of the moved cells, and its
+# final extraction left 262 pins over the slew limit. Each round here repairs design rules with a margin, then
+# setup and hold, and routes the changes; the second round repairs on the wires of the first.
+proc repair_round {round} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -max_passes 5
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 5
+  set_dont_use $::dont_use_cells
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::build_dir/5_1_grt_congestion_repair$round.rpt
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_corners "global route, repair round $round"
+}
+repair_round 1
+repair_round 2
 
 estimate_parasitics -global_routing
 set report_file $build_dir/5_1_grt_report.txt
@@ -59,14 +113,21 @@ check_placement -verbose
 write_db $build_dir/5_1_grt.odb
 
 # detailed route
-detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log -verbose 1
+# Run 003 converged to a few hundred markers by the fifth pass and then wandered; passes are capped so that a
+# stage that does not converge ends with its markers listed rather than running on.
+set route_end_iteration 20
+detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log -verbose 1 \
+  -droute_end_iter $route_end_iteration
 check_antennas -report_file $build_dir/5_route_antennas.rpt
 
 set drc_count [detailed_route_num_drvs]
 puts "route: $drc_count DRC violations"
 report_design_area
+# A layout with markers is still written, so that the later stages and sign-off run on it and every miss is
+# known; the markers stand in 5_route_drc.rpt and sign-off's routing and drc checks fail on them.
 if {$drc_count > 0} {
-  write_db $build_dir/5_route_drc.odb
-  error "route: $drc_count DRC violations, database kept as 5_route_drc.odb"
+  puts "route: WARNING $drc_count DRC violations remain, listed in 5_route_drc.rpt"
 }
+estimate_parasitics -global_routing
+report_corners "detailed route"
 write_db $build_dir/5_route.odb
