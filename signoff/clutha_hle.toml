@@ -27,10 +27,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# the build folder of the flow; -D build=... judges another run's files
+[vars]
+build = "build/clutha_hle"
+
 [files]
-synth = "build/clutha_hle/1_synth.v"
-odb = "build/clutha_hle/6_final.odb"
-gds = "build/clutha_hle/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -63,6 +67,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and address bits 1:0 are ignored (interface description, AXI4-Lite)"
+
+# The sensor's alarm is asynchronous to clk. It sets the capture flop directly, the capture flop feeds only the
+# first of two synchronizer stages, and the synchronized level clears the capture flop. scan_en blocks the set
+# during shift. The synchroniser scheme takes a foreign signal on a first stage's data pin only, and matched
+# nothing here, so the entry is "other": sign-off takes it on the reason, and the bench's alarm run drives
+# pulses of 0.02 to 2 periods at eight phases through it.
+[[crossing]]
+scheme = "other"
+from = ["u_sensor.alarm"]
+to = ["u_sensor_interface.u_alarm_capture.captured_q"]
+reason = "an asynchronous macro output, caught by an asynchronously set flop ahead of a two-stage synchronizer (design review R9)"
 
 [power]
 workload = "test=workload"
