@@ -93,3 +93,29 @@ scan-shift-test: $(BUILD_DIR)/6_final.v
 	  && grep -q '^scan_shift: chain 3, [0-9]* flops, [1-9][0-9]* of' $(BUILD_DIR)/scan_shift_broken.log \
 	  || { echo "scan-shift-test: the flush failed, but not on the cut chain"; exit 1; }
 	@echo "scan-shift-test: the cut chain fails as it must"
+
+# the complete sign-off, then the project's own checks
+# signoff ends OPEN (exit 0) when every miss is listed in signoff/pending, and FAIL otherwise.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+.PHONY: signoff own-checks own-checks-test
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
+	@mkdir -p $(BUILD_DIR)
+	@status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) > $(BUILD_DIR)/signoff.log 2>&1 \
+	  || status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(BUILD_DIR)/signoff.log | grep -v '^ ' ; \
+	  own=0; $(MAKE) --no-print-directory own-checks || own=$$?; \
+	  grep -E '^SIGNOFF' $(BUILD_DIR)/signoff.log || { echo "signoff: no verdict, see $(BUILD_DIR)/signoff.log"; exit 1; }; \
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+own-checks: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v
+	scripts/own_checks.sh
+
+# an empty build folder must fail every check, and none may pass as listed
+own-checks-test:
+	@rm -rf build/own_checks_empty && mkdir -p build/own_checks_empty
+	@if BUILD_DIR=build/own_checks_empty scripts/own_checks.sh > build/own_checks_empty.log 2>&1; then \
+	  echo "own-checks-test: the checks passed an empty build"; exit 1; fi
+	@grep -E '^(PASS|FAIL) ' build/own_checks_empty.log
+	@[ $$(grep -c -E '^FAIL (scan_shift|four_state|floorplan|clock_report) ' build/own_checks_empty.log) -ge 3 ] \
+	  && ! grep -q -E '^PASS (scan_shift|floorplan|clock_report) ' build/own_checks_empty.log \
+	  || { echo "own-checks-test: the checks failed, but not on the empty build"; exit 1; }
+	@echo "own-checks-test: the empty build fails as it must"
