@@ -12,7 +12,7 @@ CLOCK_DATABASE ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/6_final
 .PHONY: cts route final gds clock-report clock-report-test scan-shift scan-shift-test
 
 # clock trees, then repair at SS and FF
-$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb flow/stages/cts.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb flow/stages/cts.tcl flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
@@ -22,7 +22,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 cts: $(BUILD_DIR)/4_cts.odb
 
 # global route, repair on its parasitics, detailed route
-$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb flow/stages/route.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb flow/stages/route.tcl flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version) THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp

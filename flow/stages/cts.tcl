@@ -192,6 +192,10 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 # flops of the bank outputs; run 003 had needed 5,973 cells, 11%. The limit is raised so that repair ends on
 # the margin rather than on the count.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+report_corners "after hold repair"
+# what the resizer leaves, on the branches that have setup slack to give
+source flow/hold_branches.tcl
+hold_repair_branches -parasitics placement -setup_margin 10 -hold_margin $hold_margin -max_passes 8
 
 # detailed placement
 detailed_placement

@@ -2,6 +2,7 @@ set ::env(CORNERS) "SS FF"
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/clutha_hle/setup.tcl
+source flow/hold_branches.tcl
 
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -31,49 +32,18 @@ proc report_corners {step} {
 }
 report_corners "global route"
 
-# insertion match on global-route parasitics
+# insertion of both trees on global-route parasitics
 # The tree stage pads the axi_clk root until both means agree on placement estimates. Run 003 ended with the
-# axi_clk mean 46 ps after the clk mean once extracted, since the clk tree's wires came out faster than estimated
-# and the pad chain is all cells. The chain is trimmed or lengthened here on the routed estimate.
+# axi_clk mean 46 ps after the clk mean once extracted, and run 005 read 35 ps here. Trimming the pad chain at
+# this point crashed the session (remove_buffers, in the global router's removeNet, run 005), so the gap is only
+# reported; the paths between the clocks are timed and repaired with it.
 proc insertion_gap {} {
   set core_mean [mean_clock_arrival clk SS]
   set axi_mean [mean_clock_arrival axi_clk SS]
   puts [format "route: mean insertion at SS, clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
   return [expr {$core_mean - $axi_mean}]
 }
-proc axi_pad_buffers {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match axi_clock_pad* [$inst getName]]} {
-      lappend names [$inst getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-set pad_step 17.0
-set gap [insertion_gap]
-set pads [axi_pad_buffers]
-if {$gap < -$pad_step / 2.0} {
-  set count [expr {min([llength $pads], int(round(-$gap / $pad_step)))}]
-  # remove_buffers strips every buffer when its list is empty, so it is called only with names
-  if {$count > 0} {
-    remove_buffers {*}[lrange $pads 0 [expr {$count - 1}]]
-  }
-  puts "route: $count axi_clk pad buffers removed"
-} elseif {$gap > $pad_step / 2.0} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm axi_clk]
-  set dbu [$block getDbUnitsPerMicron]
-  set location [lmap value [[$port getBBox] ll] {expr {double($value) / $dbu}}]
-  set count [expr {int(round($gap / $pad_step))}]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name axi_clock_pad_route$i -location $location
-  }
-  puts "route: $count axi_clk pad buffers added"
-}
-estimate_parasitics -global_routing
-set gap [insertion_gap]
+insertion_gap
 
 # repair on global-route parasitics
 # Run 003 repaired to +0.1 ps here and read -109 ps after the incremental route of the moved cells, and its
@@ -81,9 +51,12 @@ set gap [insertion_gap]
 # setup and hold, and routes the changes; the second round repairs on the wires of the first.
 proc repair_round {round} {
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -max_passes 5
+  # no buffer removal: removing a buffer after global routing goes through the router's removeNet, where
+  # run 005 crashed
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -max_passes 5
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
   repair_timing -hold -hold_margin 12 -max_buffer_percent 5
+  hold_repair_branches -parasitics global_routing -setup_margin 10 -hold_margin 12 -max_passes 4
   set_dont_use $::dont_use_cells
   global_route -start_incremental
   detailed_placement
