@@ -265,3 +265,14 @@ for the ``req_ready`` register to reach its pin, 471 ps for the result outputs, 
 Every request and result port is registered next to its pin, so these paths are one register and a buffer or
 two. The AXI4-Lite ports have 1131 ps of the 1886 ps period. The alarm's worst case is 0.3 ns of net, then
 three edges, below the four cycles of the specification.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``258fe46`` (the full-size RTL with a window of 24 entries). The first complete
+pass through the flow and sign-off (runs 003 to 006) called for no RTL change: the bench passes on the RTL and
+on the synthesized netlist, coverage stands at 100% of lines and branches, the mutant bars are met, and the
+misses of that pass (setup on the window paths, hold, slew, skew) are layout work. The window paths that miss
+setup (the input index broadcast to the entry locators, and entry completion into the resolver) are to be
+closed in the flow: placement, the tree and repair. From here an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit.

@@ -82,7 +82,7 @@ changes. `THREADS` (default 4) sets the thread count and `BUILD_DIR` the folder.
 ## Testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/clutha_hle.toml --only
-lock,design,bench,mutants`, the four-state reset check (`scripts/four_state.sh`, and once with a broken reset to
+lock,design,bench,coverage,mutants`, the four-state reset check (`scripts/four_state.sh`, and once with a broken reset to
 see it fail), the flow through placement, `signoff run --early` on the placed database, and the floorplan check
 with its broken-floorplan test.
 
