@@ -1,4 +1,4 @@
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -22,7 +22,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 cts: $(BUILD_DIR)/4_cts.odb
 
 # global route, repair on its parasitics, detailed route
-$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb flow/stages/route.tcl flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb flow/stages/route.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version) THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp

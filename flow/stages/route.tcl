@@ -2,7 +2,6 @@ set ::env(CORNERS) "SS FF"
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/clutha_hle/setup.tcl
-source flow/hold_branches.tcl
 
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -45,29 +44,18 @@ proc insertion_gap {} {
 }
 insertion_gap
 
-# repair on global-route parasitics
-# Run 003 repaired to +0.1 ps here and read -109 ps after the incremental route of the moved cells, and its
-# final extraction left 262 pins over the slew limit. Each round here repairs design rules with a margin, then
-# setup and hold, and routes the changes; the second round repairs on the wires of the first.
-proc repair_round {round} {
-  repair_design -slew_margin 20 -cap_margin 20
-  # no buffer removal: removing a buffer after global routing goes through the router's removeNet, where
-  # run 005 crashed
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -max_passes 5
-  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 12 -max_buffer_percent 5
-  hold_repair_branches -parasitics global_routing -setup_margin 10 -hold_margin 12 -max_passes 4
-  set_dont_use $::dont_use_cells
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::build_dir/5_1_grt_congestion_repair$round.rpt
-  global_connect
-  check_placement -verbose
-  estimate_parasitics -global_routing
-  report_corners "global route, repair round $round"
-}
-repair_round 1
-repair_round 2
+# design rules on global-route parasitics
+# Run 003 repaired setup here to +0.1 ps and read -109 ps after the incremental route of the moved cells. In
+# runs 005 and 006 setup repair on these parasitics ran over 30 minutes without finishing its first report
+# interval (1,167 and 943 endpoints under a 10 ps margin, WNS -141 and -181 ps after design-rule repair).
+# Setup and hold are therefore left to the placement margin and to an ECO on the routed database, and this
+# stage repairs only slew and capacitance, with a margin, since run 003 ended with 262 pins over the limit.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
+global_connect
+check_placement -verbose
 
 estimate_parasitics -global_routing
 set report_file $build_dir/5_1_grt_report.txt
@@ -87,8 +75,9 @@ write_db $build_dir/5_1_grt.odb
 
 # detailed route
 # Run 003 converged to a few hundred markers by the fifth pass and then wandered; passes are capped so that a
-# stage that does not converge ends with its markers listed rather than running on.
-set route_end_iteration 20
+# stage that does not converge ends with its markers listed rather than running on (run 003: eight passes in
+# 51 minutes at 8 threads).
+set route_end_iteration 10
 detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log -verbose 1 \
   -droute_end_iter $route_end_iteration
 check_antennas -report_file $build_dir/5_route_antennas.rpt
