@@ -9,7 +9,7 @@ STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_ALLOW_EMPTY := fakeram_.*|fakeregfile_.*|thermal_droop_monitor
 CLOCK_DATABASE ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/4_cts.odb)
 
-.PHONY: cts route final gds clock-report clock-report-test scan-shift scan-shift-test
+.PHONY: cts route final gds clock-report clock-report-test scan-shift scan-shift-test picture-final
 
 # clock trees, then repair at SS and FF
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb flow/stages/cts.tcl flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
@@ -119,3 +119,7 @@ own-checks-test:
 	  && ! grep -q -E '^PASS (scan_shift|floorplan|clock_report) ' build/own_checks_empty.log \
 	  || { echo "own-checks-test: the checks failed, but not on the empty build"; exit 1; }
 	@echo "own-checks-test: the empty build fails as it must"
+
+# the routed block's picture for the README
+picture-final: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/6_final.odb runs/$(DESIGN)_final.png --width 900
