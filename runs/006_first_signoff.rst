@@ -52,3 +52,75 @@ The worst setup paths on global-route parasitics run from ``u_resolver.released`
 (-149.8 ps) and from ``u_window.input_kind`` to the entries' ``locator`` registers (-138.5 ps), the window
 paths of run 003. The worst hold paths end on bank 4's ``write_data_q`` (-76.7 ps at FF), which is clocked
 through the bank's write-data gate.
+
+Detailed routing took 10 passes at 12 threads (18,634 markers after the first, 3,587, 2,506, 132, then 63 to
+50), about 55 minutes. The 50 left are all on M5 at the sensor's north pin row (25 spacing, 25 shorts), where
+the sensor view's M5 obstruction fills the gaps between its pins; the router's wire ends meet it at the pin
+edges. The view's obstruction must keep the M5 spacing from each pin (open). The sensor's x on the M5 track
+grid and the gap between the tag and locator macros removed the other markers of run 003.
+
+Final timing
+------------
+
+``final.tcl`` filled, wrote and extracted the layout, and each mode and corner was timed in a session of its
+own::
+
+    final: func at SS (extracted), setup wns -166.4 tns -37414.0 ps, hold wns -54.6 tns -1449.4 ps
+    final: func at FF (extracted), setup wns 98.9 tns 0.0 ps, hold wns -70.7 tns -8609.1 ps
+    final: shift at SS (extracted), setup wns 5436.3 tns 0.0 ps, hold wns -48.8 tns -1197.7 ps
+    final: shift at FF (extracted), setup wns 5684.6 tns 0.0 ps, hold wns -63.7 tns -5818.8 ps
+
+The complete sign-off run
+-------------------------
+
+``signoff run signoff/clutha_hle.toml -D build=build/r006 --record`` (signoff 1.6d), every check, both modes,
+SS, TT and FF, on the routed database, the final netlist and the GDS; 41 minutes. Its lines::
+
+    PASS  lock, placement, size, structure, design, crossings, equiv, parasitics, corners, grid, lvs, exceptions,
+          constrained, sdc, rtl, coverage, bench, macros, power, gatesim, drc, mutants, goals
+    N/A   frozen, antenna (no rules in the kit), rebuilt, levels, faults, record (first record written)
+    FAIL  electrical   slew: 143 pins over 320 ps at SS (734.7 ps at _77743_/B), 114 at TT, 112 at FF, both modes
+    FAIL  slack        setup/func/SS -166.4 ps (715 of 28,523 endpoints, -37.41 ns), u_resolver.released to
+                       result_word; hold -54.6 (SS), -63.8 (TT), -70.7 ps (FF, 501 endpoints), both modes
+    FAIL  clocks       port_skew/func/clk 124.3 ps at SS (at most 47.15), 112.7 TT, 106.7 FF (190 of 302
+                       port registers over); clock-pin slew 380.7 ps at TT (at most 60) on bank 4's write data
+                       registers, 139 of 13,331 pins
+    ERROR ir           each supply: a bump feed point "lies on no wire" of its net
+    FAIL  routing      rules/Metal_Spacing/M5 25, rules/Short/M5 25, all at the sensor's pins
+    SIGNOFF FAIL clutha_hle (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical
+
+Figures (``runs/signoff.csv``): 53,982 synthesized cells, core 49,724 um2, 616 mm of wire, 162.29 mW at the
+workload, setup slack -166.4 ps, hold slack -70.7 ps, 57,253 timed endpoints, 4 exceptions. The bench passes on
+the final netlist from three random starts and all ones (gatesim, 24 items), the final netlist is proved equal
+to the synthesized one with scan_en = 0 (equiv) and matches the RTL (rtl), LVS traces every pin (the kit has no
+device-level deck), and DRC is clean with the four macros as black boxes.
+
+Every miss stands in ``signoff/pending``, a row each. The ir error is the project's: the feed points come from
+the floorplan's bump plan (``make sources``) and are to be checked against the routed grid's M9 straps.
+
+The project's own checks (``scripts/own_checks.sh`` on ``build/r006``)::
+
+    PASS scan_shift 16 chains flushed
+    PASS four_state four_state: PASS, no unknown control output in 400 cycles after reset
+    FAIL floorplan rules channels   (58.1%, 59.4%, 62.7% and 63.0% against 55%)
+    PASS clock_report clk      sinks 13228 leaves 817 insertion min 357.5 max 593.8 mean 410.7 ps skew 236.2 ps
+                               slew 383.0 ps  port registers 302 within 131.3 ps of the mean (SS, extracted)
+    PASS clock_report axi_clk  sinks 103 leaves 8 insertion min 469.4 max 475.2 mean 472.9 ps skew 5.8 ps
+                               slew 19.0 ps  port registers 102 within 3.5 ps of the mean (SS, extracted)
+
+Utilization 57.5% placed (routed database before fill), SLVT 3.2% of 64,907 cells.
+
+Diagnosis and next steps
+------------------------
+
+- Setup: the window and resolver paths that run 003 named, now 50 ps worse, since no setup repair runs after
+  the tree. Repair at the tree stage to a margin, and an ECO on the routed database.
+- Hold at FF, 501 endpoints, most into bank 4's write-data registers, whose gated clock has a clock-pin slew
+  of 380 ps: that gated tree is broken (a leaf driving far too much wire) and is the first thing to read.
+- Port-register skew: the clk tree spreads 236 ps over its registers; the port registers of the result stream
+  (east edge) arrive 124 ps after the mean. The limit is 47 ps.
+- Slew: 143 pins at SS after design-rule repair on global-route parasitics; a design-rule repair on the
+  extracted layout, in the ECO stage.
+- Channels over 55% after the tree and hold cells: the channel width was sized with a 15% allowance for the
+  tree and repair, and they took more.
+- The sensor view's M5 obstruction, and the ir feed points.

@@ -7,54 +7,62 @@ returns a 44-bit result (hit with its locator, miss, overflow or error) in reque
 counters sit behind AXI4-Lite. The engine is built flat in ASAP7 for 1.06 GHz (943 ps), with 18 SRAM macros and
 the thermal and droop monitor as a black-box macro.
 
-![placed block](runs/clutha_hle_place.png)
+![routed block](runs/clutha_hle_final.png)
 
-The whole engine is in the RTL at full size, with a window of 24 entries, and the testbench passes. The design
-is placed on its designed floorplan. Clock trees, routing, GDS and the full sign-off run have not been run yet, so
-the design is **not signed off**. The flow's figures come from run 002 (commit `1ac007b`, repeated by the CI run of commit `cc79dbc`), and the
-bench's from the sign-off runs named in the table.
+The whole engine is in the RTL at full size, with a window of 24 entries, and the testbench passes. The RTL is
+frozen at commit `258fe46` (doc/plan.rst, RTL freeze). The design has been taken once through placement, clock
+trees, routing, fill and GDS (run 006), and the complete `signoff run` has been made on that layout: it ends
+**SIGNOFF FAIL, not signed off**, with every miss listed in `signoff/pending`. The flow's figures come from run
+006 (tree stage of commit `fe35526`, route, final and stream of commit `8f67a33`, in `build/r006`), and the
+sign-off figures from the complete run on it (signoff 1.6d, `runs/signoff.csv`, `runs/006_first_signoff.rst`).
 
-Closed: the specification, review table and reference model; the RTL and its bench (twelve runs, the three
-figures within their targets, on the RTL and on the synthesized netlist); mutants (26 of 30 and 18 of 20, the bars being 26 and 14) and coverage (100% of
-lines and branches); constraints for func and shift, which `signoff run --early` passes on the placed database;
-placement at SS within the trial bound of -47 ps; static drop on the floorplan's grid within 2% on every supply.
+Closed (sign-off PASS on run 006): lock, design, bench (16 runs), coverage (100% of lines and branches),
+mutants (26 of 30 and 18 of 20), gatesim (the bench on the synthesized and final netlists), size, equiv, rtl,
+structure, crossings, placement, macros, grid, power, drc (the macros as black boxes), lvs (pins traced; the kit
+has no device deck), corners, parasitics, sdc, constrained, exceptions, goals. The project's own checks: all 16
+scan chains flush on the final netlist, no control output is unknown after reset, SLVT 3.2% of cells,
+utilization 57.5%.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- The first pass through clock trees, routing, fill and GDS (run 003, on a placed database from before the
-  committed place stage) does not close: setup -116.3 ps at SS (window paths), hold -48.2 ps at SS and -22.9 ps
-  at FF, 262 pins over the slew limit, 221 router markers (213 on the sensor's pins, whose x position is off the
-  M5 track grid, and one per bank where the tag macro abuts the locator macro), and clock skew of 168 ps on
-  `clk`. The complete `signoff run` has not been made, so DRC, LVS, the sensor's arcs, the final drop and
-  every sign-off timing figure are still unknown. All 16 scan chains flush on that run's final netlist.
-- Setup at placement misses by 15.2 ps at SS with ideal clocks (141 endpoints), in the resolver's oldest-first
-  pick, the digest queue's skid registers and the window's earliest-segment merge.
-- Six mutants survive (0, 3, 21 and 27 of the whole draw, 91 and 96 of the control draw), at the bar with no
-  margin. No input reaches them: every lookup completes a fixed time after it is accepted, so no more than 8 of
-  the 24 window entries are ever in use and no two complete together, and mutant 96 only makes bank 0 fetch a
-  row that it already holds.
-- Global placement ends with a weighted congestion of 1.14 ("could not reach target"), 14 pins stand over the
-  320 ps slew limit (331 ps at worst, scan enable pins of bank 3's capture flops), and the worst drop point, at
-  the row ends beside bank 0, is mostly in the rails. Run 002 has the details.
+- Setup at SS: -166.4 ps, 715 endpoints, TNS -37.4 ns (resolver `released` to `result_word`, and the window's
+  input to the entry locators). No setup repair runs after the tree: on global-route parasitics it did not
+  finish in 30 minutes (runs 005 and 006). Next: repair at the tree to a margin, and an ECO on the routed
+  database.
+- Hold: -54.6 ps at SS, -63.8 ps at TT, -70.7 ps at FF (501 endpoints), in both modes, mostly into bank 4's
+  write-data registers, whose gated clock has a clock-pin slew of 380.7 ps (139 pins over the 60 ps limit).
+- Port-register skew on `clk`: 124.3 ps from the mean at SS (limit 47.15 ps); the clk tree spreads 236 ps.
+- Slew: 143 pins over 320 ps at SS (734.7 ps at worst).
+- Routing: 50 M5 markers, all at the sensor's north pins, where the sensor view's obstruction fills the gaps
+  between them.
+- Static IR drop: sign-off stops on the bump feed points ("lies on no wire"), so no drop figure yet.
+- Bank channels at 58 to 63% after the tree and hold cells, over the plan's 55% (own floorplan check).
+- Six mutants survive at the bar with no margin (0, 3, 21 and 27 of the whole draw, 91 and 96 of the control
+  draw); no input reaches them (every lookup completes a fixed time after it is accepted).
+- The alarm crossing is listed as scheme "other" (an asynchronously set capture flop), which sign-off takes on
+  its reason without verifying; the bench's alarm run drives it.
 - The locked limits give a size of 96,000 cells where the requirements plan about 48,000 (`signoff/pending`).
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained rate at 70% load | at least 0.95 lookups a cycle | 1.000 | bench `workload`, sign-off bench of commit `e345483` |
-| latency without contention | at most 13 cycles | 11 | bench `latency` |
-| alarm to request stop | at most 4 cycles | 3 | bench `alarm` (pulses from 0.02 to 2 periods) |
-| size | about 48,000 cells | 48,965 logic cells (54,001 with ABC's buffers) | run 002, synthesis |
-| bench on the synthesized netlist | every run passes | 12 of 12 runs, from three random starts and all ones | sign-off gatesim of commit `5ae9382` (the final-netlist part waits for routing) |
-| setup at SS, placed | WNS no worse than -47 ps at the trial | -15.2 ps, TNS -850.7 ps, ideal clocks | run 002 |
-| setup and hold at SS, hold at FF | met, with OCV | not run | |
-| SLVT share | at most 32% of cells | 2.4% (1,293 of 54,530) | run 002 |
-| static IR drop | at most 2% on each supply | VDD 1.69%, VSS 1.59%, VDD_SENSOR 0.38% | run 002, vectorless cell power |
-| utilization | 52% at the start | 52.0% at floorplan, 54.8% placed | run 002 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants of commit `e345483` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage of commit `e345483` |
-| DRC, LVS, antennas, sensor arcs | clean, closed at SS and FF | not run | |
+| sustained rate at 70% load | at least 0.95 lookups a cycle | 1.000 | sign-off bench, run 006 |
+| latency without contention | at most 13 cycles | 11 | sign-off bench `latency`, run 006 |
+| alarm to request stop | at most 4 cycles | 3 | sign-off bench `alarm`, run 006 |
+| size | about 48,000 cells | 53,982 synthesized cells (48,965 logic cells in run 002) | sign-off size, run 006 |
+| bench on the netlists | every run passes | 24 of 24 items, synthesized and final, three random starts and all ones | sign-off gatesim, run 006 |
+| setup at SS | met, with OCV | -166.4 ps, TNS -37.41 ns | sign-off slack, run 006 |
+| hold at SS, TT, FF | met, with OCV | -54.6, -63.8, -70.7 ps | sign-off slack, run 006 |
+| port-register skew | within 5% of the period (47.15 ps) | 124.3 ps at SS | sign-off clocks, run 006 |
+| clock insertion, skew | matched trees | clk 410.7 ps mean, 236.2 ps skew; axi_clk 472.9 ps, 5.8 ps | own clock report, run 006 |
+| SLVT share | at most 32% of cells | 3.2% (2,091 of 64,907) | own floorplan check, run 006 |
+| static IR drop | at most 2% on each supply | not measured by sign-off (error on the feed points); 1.69% VDD on the floorplan's grid | sign-off ir, run 006; run 002 |
+| utilization | 52% at the start | 52.0% at floorplan, 57.5% routed | run 006 |
+| power at the workload | recorded | 162.29 mW | sign-off power, run 006 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants, run 006 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 006 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules; 50 router markers at the sensor pins | sign-off drc, lvs, routing, run 006 |
 
 ## Tools
 
@@ -73,6 +81,8 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make ir` | static IR drop on the grid, with the macro powers of the requirements |
 | `make cts`, `make route`, `make final`, `make gds` | `4_cts.odb`, `5_route.odb`, `6_final.odb` and `6_final.gds` |
 | `make clock-report` | insertion delay and skew of each clock tree |
+| `make signoff` | the complete `signoff run` on the build folder, then the project's own checks (`scripts/own_checks.sh`) |
+| `make picture-final` | `runs/clutha_hle_final.png`, the routed block |
 | `make scan-shift` | a flush of a known pattern through every scan chain of the final netlist |
 | `make ci` | the test command (below) |
 
