@@ -137,13 +137,15 @@ scan-shift-test: $(BUILD_DIR)/6_final.v
 # signoff ends OPEN (exit 0) when every miss is listed in signoff/pending, and FAIL otherwise.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 .PHONY: signoff own-checks own-checks-test
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
+# The hand-off views are built first, from the same final files, and the own model check runs with the own checks.
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v views
 	@mkdir -p $(BUILD_DIR)
 	@status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) > $(BUILD_DIR)/signoff.log 2>&1 \
 	  || status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(BUILD_DIR)/signoff.log | grep -v '^ ' ; \
 	  own=0; $(MAKE) --no-print-directory own-checks || own=$$?; \
+	  model=0; $(MAKE) --no-print-directory model-check || model=$$?; \
 	  grep -E '^SIGNOFF' $(BUILD_DIR)/signoff.log || { echo "signoff: no verdict, see $(BUILD_DIR)/signoff.log"; exit 1; }; \
-	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$model -eq 0 ]
 
 own-checks: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v
 	scripts/own_checks.sh

@@ -372,23 +372,58 @@ set max_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
 if {[$block getMinRoutingLayer] != $min_level || [$block getMaxRoutingLayer] != $max_level} {
   lappend layer_problems "database routes signals on levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
 }
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set level [[$shape getTechLayer] getRoutingLevel]
-      if {$level > $max_level} {
-        lappend layer_problems "[plain_name $net] on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
   }
   if {[llength [$net getSWires]]} {
     lappend layer_problems "[plain_name $net] has special wires"
   }
+}
+# The Tcl interface of the database has no iterator over a wire's shapes, so a routed database is written as
+# DEF and the layer of every routed segment of its signal nets is read from the NETS section.
+if {$routed_nets} {
+  set def_file [file join [file dirname $database] check_floorplan_routes.def]
+  write_def $def_file
+  set def [open $def_file r]
+  set in_nets 0
+  set net_name ""
+  set segments 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS [0-9]+ ;} $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} {
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      set in_nets 0
+      break
+    }
+    if {[regexp {^- (\S+)} $line -> name]} {
+      set net_name $name
+    }
+    foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        lappend layer_problems "$net_name on unknown layer $layer_name"
+      } elseif {[$layer getRoutingLevel] > $max_level} {
+        lappend layer_problems "$net_name on $layer_name"
+      }
+      incr segments
+    }
+  }
+  close $def
+  file delete $def_file
+  if {!$segments} {
+    lappend layer_problems "$routed_nets nets have wires, but no routed segment was read from the DEF"
+  }
+  puts "check_floorplan: $segments routed segments of $routed_nets nets read"
 }
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {

@@ -69,11 +69,32 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
 set band_y [expr {round(($core_y0 + $bank_row_height + $macro_row_halo) * $dbu)}]
 set row_x0 [expr {round($bank_row_x0 * $dbu)}]
 set row_x1 [expr {round(($bank_row_x0 + $bank_row_width) * $dbu)}]
-set trunk_moved 0
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+# Only the ungated trees take part: a sub-tree below a clock gate starts at the gate, which stands beside its
+# registers in a channel, and its root buffer lifted to the band put the gate's registers at the late end (run
+# 012b: bank 5's write-data gate at y = 86 um fed a buffer at y = 131 um that came down to leaves at y = 49 um,
+# 597.6 ps against a mean of 481.1 ps).
+set ungated_buffers {}
+set pending_nets {}
+foreach port {clk axi_clk} {
+  lappend pending_nets [[$block findBTerm $port] getNet]
+}
+while {[llength $pending_nets]} {
+  set net [lindex $pending_nets 0]
+  set pending_nets [lrange $pending_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $ungated_buffers $inst] < 0} {
+        lappend ungated_buffers $inst
+        lappend pending_nets $output
+      }
+    }
   }
+}
+puts "cts: [llength $ungated_buffers] buffers in the ungated trees"
+set trunk_moved 0
+foreach inst $ungated_buffers {
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
     continue

@@ -337,6 +337,11 @@ for {set round 1} {$round <= $round_limit} {incr round} {
 # output
 file copy -force $best_database $build_dir/5_eco.odb
 file copy -force $best_drc_file $build_dir/5_eco_drc.rpt
+# A copy keeps its source's date, which for round 0 is older than the stage's stamp, and make then ran the
+# stage again on every call (run 012b).
+set now [clock seconds]
+file mtime $build_dir/5_eco.odb $now
+file mtime $build_dir/5_eco_drc.rpt $now
 if {$best_round == 0} {
   puts "eco: WARNING no round reduced the misses, 5_eco.odb is the routed input"
 }
