@@ -67,8 +67,8 @@ place: $(BUILD_DIR)/3_place.odb
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'
 
-# a macro turned away from its channel, a cell dropped into the sensor halo, half the cells in SLVT and a supply
-# without its port must all be caught
+# a macro turned away from its channel, a cell dropped into the sensor halo, half the cells in SLVT, a supply
+# without its port and a signal wire on M8 must all be caught
 check-floorplan-test: $(BUILD_DIR)/3_place.odb
 	@$(OPENROAD) scripts/break_floorplan.tcl > $(BUILD_DIR)/break_floorplan.log 2>&1
 	@if DATABASE=$(BUILD_DIR)/broken_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/broken_floorplan.log 2>&1; then \
@@ -76,6 +76,7 @@ check-floorplan-test: $(BUILD_DIR)/3_place.odb
 	@grep -E '^(PASS|FAIL)' $(BUILD_DIR)/broken_floorplan.log
 	@grep -q '^FAIL macro_pins' $(BUILD_DIR)/broken_floorplan.log && grep -q '^FAIL sensor_halo' $(BUILD_DIR)/broken_floorplan.log \
 	  && grep -q '^FAIL vt_share' $(BUILD_DIR)/broken_floorplan.log && grep -q '^FAIL supply_pins' $(BUILD_DIR)/broken_floorplan.log \
+	  && grep -q '^FAIL routing_layers .* on M8' $(BUILD_DIR)/broken_floorplan.log \
 	  || { echo "check-floorplan-test: the check failed, but not on the broken rules"; exit 1; }
 	@echo "check-floorplan-test: the broken floorplan fails as it must"
 

@@ -45,4 +45,23 @@ puts "break_floorplan: swapped $swapped cells to SLVT"
 odb::dbBTerm_destroy [$block findBTerm VDD_SENSOR]
 puts "break_floorplan: removed the VDD_SENSOR port"
 
+# one signal net given a 10 um wire on M8, which carries supplies only
+set tech [[ord::get_db] getTech]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    set location [[lindex [$net getITerms] 0] getAvgXY]
+    lassign $location found x y
+    set x [expr {int($x)}]
+    set y [expr {int($y)}]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer M8] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint [expr {$x + 10 * [$block getDbUnitsPerMicron]}] $y
+    $encoder end
+    puts "break_floorplan: [$net getName] given a wire on M8"
+    break
+  }
+}
+
 write_db $build_dir/broken_floorplan.odb

@@ -405,7 +405,7 @@ if {$routed_nets} {
       set in_nets 0
       break
     }
-    if {[regexp {^- (\S+)} $line -> name]} {
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
       set net_name $name
     }
     foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
