@@ -297,14 +297,25 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   global_connect
   lappend steps "placement [minutes $step_start]"
 
-  # global route of the touched nets
+  # global route of the touched nets, then every signal wire taken up
+  # Run 013's round 1 unrouted only the 3,806 touched nets, and its detailed route stopped at 15,812 markers
+  # from the fifth pass on (shorts and end-of-line spacing, 58 minutes at 12 threads), against the wires the
+  # round had kept. The new global route is kept for every net, as guides, and the detailed route starts again
+  # from it with no wire in place.
   set step_start [clock seconds]
   set touched [signal_nets $changed]
   set destroyed [destroy_wires $touched]
   global_route -end_incremental -congestion_report_file $build_dir/5_eco_round${round}_congestion.rpt
+  set routed_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend routed_nets $net
+    }
+  }
+  set unrouted [destroy_wires $routed_nets]
   lappend steps "global route [minutes $step_start]"
   puts "eco: round $round, [llength $changed] cells new or changed, [llength $touched] nets touched,\
-    $destroyed of them unrouted"
+    $destroyed of them unrouted first, then the wires of all $unrouted routed nets taken up"
 
   # detailed route
   set step_start [clock seconds]
