@@ -52,13 +52,13 @@ clock. Either may be asserted alone.
 
 The timing models give the earliest and latest arrival of each clock inside the block, counted from its pin and
 without derate (``min_clock_tree_path`` and ``max_clock_tree_path``), for the top's tree builder to balance
-against. The earliest ``clk`` arrival is at an SRAM's clock pin. In run 006 they are:
+against. In run 013b they are:
 
 ===========  =================  =================  =================
 clock        SS                 TT                 FF
 ===========  =================  =================  =================
-``clk``      229.9 to 493.2 ps  180.1 to 414.9 ps  151.8 to 372.3 ps
-``axi_clk``  422.3 to 445.9 ps  306.1 to 323.0 ps  237.7 to 251.1 ps
+``clk``      257.9 to 415.8 ps  199.0 to 326.0 ps  165.6 to 277.3 ps
+``axi_clk``  322.5 to 344.3 ps  234.8 to 250.8 ps  183.5 to 196.4 ps
 ===========  =================  =================  =================
 
 At SS with the SDC's 5% derate, ``clk`` reaches the block's registers 357.5 to 593.8 ps after its pin (mean 410.7
@@ -93,36 +93,36 @@ clocks run at 10 ns with aligned edges, and ``scan_en`` is high. Every input is 
 output loads 10 fF in the block's timing.
 
 The timing models give the same ports as the top sees them, counted from the clock edge at the block's clock
-pin, with 10 fF on each output and without derate or uncertainty. The worst of each group in run 006:
+pin, with 10 fF on each output and without derate or uncertainty. The worst of each group in run 013b:
 
 ===========================  =====================  ========  ========  ========
 ports                        figure                 SS        TT        FF
 ===========================  =====================  ========  ========  ========
-``req_valid``, ``req_data``  setup to ``clk``       87.8 ps   54.8 ps   45.7 ps
-``req_valid``, ``req_data``  hold to ``clk``        205.8 ps  169.1 ps  150.5 ps
-``req_ready``                ``clk`` to output      475.2 ps  349.3 ps  280.2 ps
-``res_valid``, ``res_data``  ``clk`` to output      633.7 ps  495.0 ps  416.9 ps
-``res_ready``                setup to ``clk``       120.2 ps  14.8 ps   -27.8 ps
-``res_ready``                hold to ``clk``        143.2 ps  165.6 ps  180.2 ps
-AXI4-Lite inputs             setup to ``axi_clk``   18.9 ps   -18.0 ps  -23.0 ps
-AXI4-Lite inputs             hold to ``axi_clk``    340.8 ps  247.1 ps  194.9 ps
-AXI4-Lite outputs            ``axi_clk`` to output  612.2 ps  435.6 ps  332.0 ps
+``req_valid``, ``req_data``  setup to ``clk``       41.9 ps   6.9 ps    -9.3 ps
+``req_valid``, ``req_data``  hold to ``clk``        194.0 ps  158.4 ps  138.8 ps
+``req_ready``                ``clk`` to output      529.9 ps  393.5 ps  319.1 ps
+``res_valid``, ``res_data``  ``clk`` to output      532.0 ps  391.3 ps  312.1 ps
+``res_ready``                setup to ``clk``       87.7 ps   50.0 ps   33.6 ps
+``res_ready``                hold to ``clk``        223.8 ps  178.1 ps  153.4 ps
+AXI4-Lite inputs             setup to ``axi_clk``   79.0 ps   48.6 ps   35.8 ps
+AXI4-Lite inputs             hold to ``axi_clk``    249.5 ps  182.6 ps  145.8 ps
+AXI4-Lite outputs            ``axi_clk`` to output  499.6 ps  356.4 ps  273.2 ps
 ===========================  =====================  ========  ========  ========
 
 Holds are long because they count from the clock pin, ahead of the block's insertion delay. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` also have arcs from ``clk`` (at most 439.1 ps at SS).
+``s_axi_wready`` and ``s_axi_arready`` also have arcs from ``clk`` (at most 472.5 ps at SS in run 013b).
 
 The models carry one clock to output for each output, the latest. The block's earliest arrival is 37.1 ps
 (``res_valid``), 47.0 ps (``req_ready``) and 33.2 ps (``s_axi_rvalid``) sooner at SS, and 18.3, 20.0 and 12.6 ps
-sooner at FF. Hold at a top register that captures a block output is therefore optimistic by as much when timed
-on the models, and the top must keep that margin.
+sooner at FF (run 006). Hold at a top register that captures a block output is therefore optimistic by as much
+when timed on the models, and the top must keep that margin.
 
 Scan
 ----
 
 Sixteen chains of ASAP7 scan flops run from ``scan_in[n]`` to ``scan_out[n]``, with ``scan_en`` high in shift (10
 ns). The flops have only an inverted output, so a chain of an odd number of flops returns its pattern inverted.
-The alarm capture flop is outside the chains. Run 006's chains:
+The alarm capture flop is outside the chains. Run 013b's chains:
 
 =====  ===========  =====  =============  ==================  ===================
 chain  clock        flops  returns        ``scan_in`` x (um)  ``scan_out`` x (um)
