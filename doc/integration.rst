@@ -3,9 +3,8 @@ Clutha-HLE integration notes
 
 Clutha-HLE is delivered as one flat hard block in ASAP7, to be instantiated once for each table shard. This
 document gives what chip integration needs to place, connect, power and time the block, beyond the ports and
-registers of the interface specification. Its figures come from run 006, the first complete pass through the
-flow and sign-off, which is not signed off (the record of run 006 lists the misses). They will be replaced by the
-release run's, and each is given in one place only.
+registers of the interface specification. Its figures come from run 013b, the best routed layout, which is not
+signed off. The misses that stand are listed at the end.
 
 Outline and placement
 ---------------------
@@ -61,11 +60,11 @@ clock        SS                 TT                 FF
 ``axi_clk``  322.5 to 344.3 ps  234.8 to 250.8 ps  183.5 to 196.4 ps
 ===========  =================  =================  =================
 
-At SS with the SDC's 5% derate, ``clk`` reaches the block's registers 357.5 to 593.8 ps after its pin (mean 410.7
-ps, so 236.2 ps of skew), and ``axi_clk`` reaches them 469.4 to 475.2 ps after its pin (mean 472.9 ps). The
-block's own paths between the two clocks include the 62.2 ps by which ``axi_clk``'s mean trails ``clk``'s. The
-registers on port paths lie within 131.3 ps of ``clk``'s mean and 3.5 ps of ``axi_clk``'s. Sign-off allows 47.15
-ps for this spread, which leaves the ``clk`` ports open.
+At SS on the extracted route, ``clk`` reaches the block's registers 331.3 to 453.4 ps after its pin (mean 378.7
+ps, so 122.2 ps of skew), and ``axi_clk`` reaches them 362.7 to 369.8 ps after its pin (mean 366.4 ps), in run
+013b's own clock report. The registers on port paths lie within 41.4 ps of ``clk``'s mean and 3.7 ps of
+``axi_clk``'s. Sign-off, which times with the SDC's derate, reads 38.2 ps at worst against the 47.15 ps it allows,
+and passes every corner.
 
 Port budgets
 ------------
@@ -168,12 +167,12 @@ the rows at 29.16 and 50.76 um, ``VSS`` at 150.66 and 183.06 um in the rows at 3
 ``VDD_SENSOR`` bump stands at (156.06, 44.16) um.
 
 The block holds its own static drop to 2% (14 mV) on each supply, from the bumps to the cells. Drop in the
-package, the bumps and any top metal comes out of the chip's budget on top of that. Sign-off's drop on run 006,
-fed at the pads above, was 1.82% on ``VDD``, 2.21% on ``VSS`` and 0.49% on ``VDD_SENSOR``. The grid has been
-changed since at the two-port macros and the row ends (plan, Power grid), and sign-off has not yet judged it on
-a routed run. The ``VSS`` row at y = 153.36 um stands 1.9 um north of the ``VSS`` straps' end, and the pads of
-the ``VDD`` row at 7.56 um reach 1.5 um south of the ``VDD`` straps' start. The grid or the bump plan must be
-changed before release, and until then the top must not count on those pads.
+package, the bumps and any top metal comes out of the chip's budget on top of that. Sign-off feeds each bump at
+points 2.5 um apart along the strap under it (``signoff/clutha_hle.sources.toml``, written by ``make sources``),
+and only where the pad lies over its strap. The pads of the ``VDD`` row at 7.56 um, the ``VSS`` row at 153.36 um
+and the ``VDD`` pad at (166.86, 72.36) um reach past their straps' ends, so they feed the strap over part of the
+pad only. Sign-off's drop on run 013b was 1.11% (7.76 mV, at the east two-port macro) on ``VDD``, 1.09% (7.61 mV,
+at the west two-port macro) on ``VSS`` and 0.49% (3.43 mV) on ``VDD_SENSOR``.
 
 The floorplan gives each supply a port of its own net, ``VDD``, ``VSS`` and ``VDD_SENSOR``, whose pins are the
 net's M9 straps (34, 35 and 2 shapes; the ``VSS`` straps are joined across the sensor). The DEF and the GDS
@@ -241,5 +240,21 @@ The model check times six arcs of each model in a top of its own and compares th
 netlist and SPEF at the same corner, without derate or uncertainty on either side. Each arc must agree within 2
 ps, or within 1% where that is more. The arcs are the setup of ``req_valid``, the hold of ``req_data[78]``, the
 clock to output of ``res_valid`` and ``req_ready``, the setup of ``s_axi_wvalid`` and the clock to output of
-``s_axi_rvalid``. In run 006 every arc agreed within 0.6 ps at every corner, and the FF model checked as SS
-failed on all six, by 41.9 to 281.0 ps.
+``s_axi_rvalid``. In run 013b every arc agreed within 0.8 ps at every corner. In run 006 the FF model checked as
+SS failed on all six, by 41.9 to 281.0 ps (``make model-check-test``).
+
+Open misses
+-----------
+
+Run 013b's sign-off ends SIGNOFF FAIL on these, each listed with its figure in ``signoff/pending``:
+
+=============================  =============================================================================
+item                           figure
+=============================  =============================================================================
+setup at SS                    -50.3 ps, 54 of 28,523 endpoints, TNS -0.774 ns, worst in the probe window
+slew at SS                     4 pins at 347.1 ps against 320 ps
+clock-pin slew at TT           6 of 13,331 pins over 60 ps, 107.63 ps at worst
+=============================  =============================================================================
+
+Hold is met at SS, TT and FF in both modes.
+

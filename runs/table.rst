@@ -34,4 +34,10 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 012   cts      +5.3      0          +9.1     not run   not run  skew 77.1 ps          ``009_012_tree_channels.rst``
 012   grt      -192.5    -38,142.4  -22.3    0         not run  no setup repair       ``009_012_tree_channels.rst``
 012b  grt      -101.3    -4,442.3   -22.6    0         not run  setup repair          ``009_012_tree_channels.rst``
+012b  final    -119.9    -5,064.3   -15.7    0         0        SIGNOFF FAIL          ``009_012_tree_channels.rst``
+013   place    +14.3     0          not run  not run   not run  55,051 cells, 54.8%   ``013_clean_run.rst``
+013   cts      -8.4      -13.2      +9.0     not run   not run  mean 352.6 ps         ``013_clean_run.rst``
+013   grt      -139.0    -8,445.4   -19.1    0         not run  after legalizing      ``013_clean_run.rst``
+013   route    -146.9    -11,348.7  -13.9    0         0        extracted             ``013_clean_run.rst``
+013   eco      -59.6     -798.2     +7.3     0         15,812   round 1 not kept      ``013_clean_run.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================
