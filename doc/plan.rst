@@ -224,17 +224,19 @@ Clock trees
 -----------
 
 The ``clk`` tree is an H-tree of BUFx16f, BUFx12 and BUFx8 buffers, built by the tree builder over the whole
-core with the macros ignored as obstructions. Every buffer that drives other tree buffers from the bank row is
-then moved straight up to the first row of the north band, so that the trunk runs in the band and only the last
+core with the macros ignored as obstructions. Every buffer of the ungated trees that drives other tree buffers
+from the bank row is then moved straight up to the first row of the north band, so that the trunk runs in the band and only the last
 branches go down the channels, before the tree is legalized. Built over the bank row and left there (run 008),
 its branches crossed the macros, where only M5 to M7 are free, and the global router took them round through the
 band. A tree that routes around the macros moved its branch points into the channels and came out 150 ps later
-at the east end than at the west (run 006).
+at the east end than at the west (run 006). A gated sub-tree stays below its gate, in the channel: lifted with the
+rest, bank 5's write-data tree ran up to the band and down again and set the late end (run 012b, 116 ps after the
+mean).
 
 The channel bottoms hang 120 um of branch below the band and come out late, so the tree is balanced afterwards:
 every branch whose registers all arrive more than 40 ps ahead of the late end (the 99th percentile of the register
 arrivals at SS) gets a chain of BUFx4 in front of its driver, in rounds, until no branch can take a whole buffer
-more. Run 012 needed 120 such buffers.
+more. Run 013 needed 19 such buffers.
 
 Each of the 18 clock gates (two a bank, the hash matrix and the ingress capture registers) is moved to the
 centroid of its registers before the tree is built, and each gated net gets a buffered tree of its own below the
@@ -250,22 +252,22 @@ half a buffer.
 
 The tree is judged by ``make clock-report`` at SS over every register sink:
 
-==========================  ========  ==================================  ==================================
-figure                      plan      run 012, tree stage (placement      run 006, routed
-                                      estimate)                           (extracted)
-==========================  ========  ==================================  ==================================
-``clk`` skew                60 ps     77.1 ps                             236.2 ps
-``clk`` mean insertion      300 ps    485.1 ps                            410.7 ps
-``axi_clk`` mean against    20 ps     13.9 ps late                        62.2 ps late
+==========================  ========  ===========================  ===========================
+figure                      plan      run 013, tree stage          run 013b, routed
+                                      (placement estimate)         (extracted)
+==========================  ========  ===========================  ===========================
+``clk`` skew                60 ps     69.8 ps                      122.2 ps
+``clk`` mean insertion      300 ps    352.6 ps                     378.7 ps
+``axi_clk`` mean against    20 ps     6.7 ps early                 12.3 ps early
 ``clk``
-port registers from the     47.15 ps  29.3 ps                             124.3 ps
+port registers from the     47.15 ps  not measured                 41.4 ps
 mean
-clock-pin slew              60 ps     58.0 ps (SS)                        380.7 ps (TT)
-==========================  ========  ==================================  ==================================
+clock-pin slew              60 ps     not measured                 111.9 ps (SS)
+==========================  ========  ===========================  ===========================
 
-The balanced tree misses the plan's skew by 17 ps and its insertion by 185 ps: the late end is set by the
-channel bottoms, and balancing brings the rest of the tree up to them. A shorter late end needs the channel
-branches to start lower than the band, which the macros leave no room for.
+The routed tree misses the plan's skew by 62 ps and its insertion by 79 ps. The late end is set by the channel
+bottoms, which hang 120 um of branch below the band, and routing spreads the tree further than the placement
+estimate that the balance reads.
 
 Power grid
 ----------
