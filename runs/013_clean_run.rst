@@ -176,3 +176,19 @@ session, by a script outside the repository. Every arc meets: configuration setu
 timer takes ``u_sensor/alarm`` as no valid start point (STA-1554), so the SDC's 300 ps bound on the alarm net and
 its hold cut are not applied in sign-off, although the exceptions item passes. This weakness is listed in the
 README.
+
+Release bars
+------------
+
+``signoff run signoff/clutha_hle.toml --release`` on run 013b's build folder, run in the clone after
+``runs/signoff.csv`` had been written there:
+
+::
+
+    PASS  record       20 of 20 items passed
+    FAIL  clocks       slew/func/TT: 107.63 ps (at most 60); 6 of 13331 pins over
+    SIGNOFF FAIL clutha_hle (not signed off): 25 passed; failed: slack, clocks, electrical;
+                 not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the pending rows count as failures, so the clock-pin slew fails with the setup and slew
+misses. Lock is not applicable in a clone with no lock folder beside it.

@@ -56,7 +56,8 @@ Open:
   relation are not timed there, although the exceptions item passes. The flow's OpenROAD timer applies them (run
   013's global-route report: 216.4 ps of slack on the bound).
 
-The `--release` run on run 013b's build folder is recorded in `runs/013_clean_run.rst` with its verdict.
+`signoff run --release` on run 013b's build folder ends **SIGNOFF FAIL** (25 passed; failed: slack, clocks,
+electrical), as recorded in `runs/013_clean_run.rst`.
 The figures of run 006 and of runs 009 to 012b are in their own records.
 
 ## Targets
