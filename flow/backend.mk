@@ -1,7 +1,7 @@
 ROUTE_THREADS := 12
 GRT_THREADS := 6
 ECO_THREADS := 12
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 2
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

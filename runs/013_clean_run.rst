@@ -172,10 +172,11 @@ Open
 The sensor's interface was timed on run 013b's final netlist and SPEF with sign-off's loading, one corner a
 session, by a script outside the repository. Every arc meets: configuration setup 592.8 ps (SS) and 733.1 ps
 (FF), hold 24.9 ps (SS) and 5.0 ps (FF) at ``configuration[8]``; code outputs setup 570.2 and 732.3 ps, hold
-158.6 and 73.9 ps. The FF figures rest on the sensor's assumed FF view. The same timing showed that sign-off's
-timer takes ``u_sensor/alarm`` as no valid start point (STA-1554), so the SDC's 300 ps bound on the alarm net and
-its hold cut are not applied in sign-off, although the exceptions item passes. This weakness is listed in the
-README.
+158.6 and 73.9 ps. The FF figures rest on the sensor's assumed FF view. The same timing logs warn that
+``u_sensor/alarm`` is no valid start point (STA-1554). This was first read as the SDC's 300 ps bound on the alarm
+net not being applied in sign-off; sign-off's own reports show that it is applied: the path from
+``u_sensor/alarm`` to the alarm capture flop's ``SETN`` is timed under the bound with 211.1 ps (SS), 235.3 ps (TT)
+and 250.6 ps (FF) of slack in the release run, and no removal check from the alarm is reported.
 
 Release bars
 ------------

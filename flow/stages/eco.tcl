@@ -30,7 +30,8 @@ set block [ord::get_db_block]
 # margins and limits
 set setup_margin 5
 set hold_margin 10
-# A round takes about half an hour with its detailed route. ECO_ROUNDS sets the number (make's default is one).
+# A round takes about 45 minutes with its detailed route (run 013b). ECO_ROUNDS sets the number; make's default
+# is two, since run 013b's one round left 58 misses that a second round can take.
 set round_limit [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set setup_endpoint_limit 30
 set hold_buffer_percent 5
@@ -214,135 +215,148 @@ set best_misses [misses $figures $markers]
 set last_misses $best_misses
 
 for {set round 1} {$round <= $round_limit} {incr round} {
-  if {$last_misses == 0} {
-    puts "eco: nothing left to repair"
+  # A round after the first that stops on a Tcl error leaves the rounds before it in place: the stage keeps the
+  # best round so far and says so in its log. An error in the first round stops the stage.
+  set code [catch {
+    if {$last_misses == 0} {
+      puts "eco: nothing left to repair"
+      break
+    }
+    set round_start [clock seconds]
+    set signatures [instance_signatures]
+    set steps {}
+
+    # design rules
+    set step_start [clock seconds]
+    repair_design -slew_margin 10 -cap_margin 10
+    lappend steps "design rules [minutes $step_start]"
+
+    # threshold swaps at SS
+    # The global router takes a swapped master as a dirty net and destroys its wires, though the three threshold
+    # flavours share one layout. The swaps are therefore made first, with placement estimates, under which the
+    # resizer opens no incremental route. Sweeping the critical cells gave most of the setup gain (run 006).
+    set step_start [clock seconds]
+    est::set_parasitics_src placement
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 0 -max_passes 5 -skip_last_gasp
+    est::set_parasitics_src global_routing
+    lappend steps "threshold swaps [minutes $step_start]"
+
+    # setup at SS
+    # A setup pass costs 5 to 10 s on this block with extracted parasitics (run 006), so a round takes only the
+    # worst endpoints, about setup_endpoint_limit of them. repair_timing -max_iterations would bound it more
+    # closely, but it aborted the session in commitEco (run 006).
+    set step_start [clock seconds]
+    set setup_violations [sta::endpoint_violation_count max]
+    if {$setup_violations > 0} {
+      set setup_percent [expr {min(100, int(ceil(100.0 * $setup_endpoint_limit / $setup_violations)))}]
+      # remove_buffers after global routing crashed the router (run 005), so repair removes no buffer
+      repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_percent -max_passes 5 -skip_last_gasp \
+        -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+    }
+    lappend steps "setup [minutes $step_start]"
+
+    # hold at SS and FF
+    # The resizer's hold repair took about 4 s an endpoint here (run 006, 956 endpoints under the margin), so the
+    # branch repair, which reads every endpoint's worst path once a pass, goes first, and the resizer takes what
+    # remains only when that is at most hold_endpoint_limit endpoints. The global router follows the new cells
+    # from here on, and estimates go back to placement so that one made during hold repair does not start an
+    # incremental route of its own.
+    set step_start [clock seconds]
+    global_route -start_incremental
+    est::set_parasitics_src placement
+    hold_repair_branches -parasitics extracted -setup_margin $setup_margin -hold_margin $hold_margin -max_passes 4
+    set hold_violations [sta::endpoint_violation_count min]
+    if {$hold_violations > 0 && $hold_violations <= $hold_endpoint_limit} {
+      repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+        -max_buffer_percent $hold_buffer_percent -verbose
+    } elseif {$hold_violations > 0} {
+      puts "eco: round $round, $hold_violations endpoints under hold after the branch repair, left to the next round"
+    }
+    lappend steps "hold [minutes $step_start]"
+
+    # legalize only new and resized cells
+    set step_start [clock seconds]
+    set changed {}
+    set locked {}
+    set cells 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $signatures $name]} {
+        lappend changed $inst
+        incr cells
+        continue
+      }
+      if {[instance_signature $inst] ne [dict get $signatures $name]} {
+        lappend changed $inst
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    lappend steps "placement [minutes $step_start]"
+
+    # global route of the touched nets, then every signal wire taken up
+    # Run 013's round 1 unrouted only the 3,806 touched nets, and its detailed route stopped at 15,812 markers
+    # from the fifth pass on (shorts and end-of-line spacing, 58 minutes at 12 threads), against the wires the
+    # round had kept. The new global route is kept for every net, as guides, and the detailed route starts again
+    # from it with no wire in place.
+    set step_start [clock seconds]
+    set touched [signal_nets $changed]
+    set destroyed [destroy_wires $touched]
+    global_route -end_incremental -congestion_report_file $build_dir/5_eco_round${round}_congestion.rpt
+    set routed_nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend routed_nets $net
+      }
+    }
+    set unrouted [destroy_wires $routed_nets]
+    lappend steps "global route [minutes $step_start]"
+    puts "eco: round $round, [llength $changed] cells new or changed, [llength $touched] nets touched,\
+      $destroyed of them unrouted first, then the wires of all $unrouted routed nets taken up"
+
+    # detailed route
+    set step_start [clock seconds]
+    set markers [route_touched $round]
+    lappend steps "detailed route [minutes $step_start]"
+    set database $build_dir/5_eco_round$round.odb
+    write_db $database
+
+    set step_start [clock seconds]
+    read_extracted $database $build_dir/5_eco_round$round.spef
+    set figures [figures $build_dir/5_eco_round$round.txt]
+    lappend steps "extraction [minutes $step_start]"
+    puts "eco: round $round steps (min), [join $steps {, }]"
+    summary "round $round" $figures $cells $markers $round_start
+
+    set round_misses [misses $figures $markers]
+    if {$round_misses < $best_misses} {
+      set best_round $round
+      set best_database $database
+      set best_drc_file $build_dir/5_eco_round${round}_drc.rpt
+      set best_misses $round_misses
+    }
+    if {$round_misses >= $last_misses} {
+      puts "eco: round $round left $round_misses misses against $last_misses before it, so no further round"
+      break
+    }
+    set last_misses $round_misses
+  } message]
+  if {$code == 1} {
+    if {$round == 1} {
+      error $message
+    }
+    puts "eco: WARNING round $round stopped on an error ($message), so the stage keeps round $best_round"
+    break
+  } elseif {$code == 3} {
     break
   }
-  set round_start [clock seconds]
-  set signatures [instance_signatures]
-  set steps {}
-
-  # design rules
-  set step_start [clock seconds]
-  repair_design -slew_margin 10 -cap_margin 10
-  lappend steps "design rules [minutes $step_start]"
-
-  # threshold swaps at SS
-  # The global router takes a swapped master as a dirty net and destroys its wires, though the three threshold
-  # flavours share one layout. The swaps are therefore made first, with placement estimates, under which the
-  # resizer opens no incremental route. Sweeping the critical cells gave most of the setup gain (run 006).
-  set step_start [clock seconds]
-  est::set_parasitics_src placement
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 0 -max_passes 5 -skip_last_gasp
-  est::set_parasitics_src global_routing
-  lappend steps "threshold swaps [minutes $step_start]"
-
-  # setup at SS
-  # A setup pass costs 5 to 10 s on this block with extracted parasitics (run 006), so a round takes only the
-  # worst endpoints, about setup_endpoint_limit of them. repair_timing -max_iterations would bound it more
-  # closely, but it aborted the session in commitEco (run 006).
-  set step_start [clock seconds]
-  set setup_violations [sta::endpoint_violation_count max]
-  if {$setup_violations > 0} {
-    set setup_percent [expr {min(100, int(ceil(100.0 * $setup_endpoint_limit / $setup_violations)))}]
-    # remove_buffers after global routing crashed the router (run 005), so repair removes no buffer
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_percent -max_passes 5 -skip_last_gasp \
-      -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
-  }
-  lappend steps "setup [minutes $step_start]"
-
-  # hold at SS and FF
-  # The resizer's hold repair took about 4 s an endpoint here (run 006, 956 endpoints under the margin), so the
-  # branch repair, which reads every endpoint's worst path once a pass, goes first, and the resizer takes what
-  # remains only when that is at most hold_endpoint_limit endpoints. The global router follows the new cells
-  # from here on, and estimates go back to placement so that one made during hold repair does not start an
-  # incremental route of its own.
-  set step_start [clock seconds]
-  global_route -start_incremental
-  est::set_parasitics_src placement
-  hold_repair_branches -parasitics extracted -setup_margin $setup_margin -hold_margin $hold_margin -max_passes 4
-  set hold_violations [sta::endpoint_violation_count min]
-  if {$hold_violations > 0 && $hold_violations <= $hold_endpoint_limit} {
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-      -max_buffer_percent $hold_buffer_percent -verbose
-  } elseif {$hold_violations > 0} {
-    puts "eco: round $round, $hold_violations endpoints under hold after the branch repair, left to the next round"
-  }
-  lappend steps "hold [minutes $step_start]"
-
-  # legalize only new and resized cells
-  set step_start [clock seconds]
-  set changed {}
-  set locked {}
-  set cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $signatures $name]} {
-      lappend changed $inst
-      incr cells
-      continue
-    }
-    if {[instance_signature $inst] ne [dict get $signatures $name]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  lappend steps "placement [minutes $step_start]"
-
-  # global route of the touched nets, then every signal wire taken up
-  # Run 013's round 1 unrouted only the 3,806 touched nets, and its detailed route stopped at 15,812 markers
-  # from the fifth pass on (shorts and end-of-line spacing, 58 minutes at 12 threads), against the wires the
-  # round had kept. The new global route is kept for every net, as guides, and the detailed route starts again
-  # from it with no wire in place.
-  set step_start [clock seconds]
-  set touched [signal_nets $changed]
-  set destroyed [destroy_wires $touched]
-  global_route -end_incremental -congestion_report_file $build_dir/5_eco_round${round}_congestion.rpt
-  set routed_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend routed_nets $net
-    }
-  }
-  set unrouted [destroy_wires $routed_nets]
-  lappend steps "global route [minutes $step_start]"
-  puts "eco: round $round, [llength $changed] cells new or changed, [llength $touched] nets touched,\
-    $destroyed of them unrouted first, then the wires of all $unrouted routed nets taken up"
-
-  # detailed route
-  set step_start [clock seconds]
-  set markers [route_touched $round]
-  lappend steps "detailed route [minutes $step_start]"
-  set database $build_dir/5_eco_round$round.odb
-  write_db $database
-
-  set step_start [clock seconds]
-  read_extracted $database $build_dir/5_eco_round$round.spef
-  set figures [figures $build_dir/5_eco_round$round.txt]
-  lappend steps "extraction [minutes $step_start]"
-  puts "eco: round $round steps (min), [join $steps {, }]"
-  summary "round $round" $figures $cells $markers $round_start
-
-  set round_misses [misses $figures $markers]
-  if {$round_misses < $best_misses} {
-    set best_round $round
-    set best_database $database
-    set best_drc_file $build_dir/5_eco_round${round}_drc.rpt
-    set best_misses $round_misses
-  }
-  if {$round_misses >= $last_misses} {
-    puts "eco: round $round left $round_misses misses against $last_misses before it, so no further round"
-    break
-  }
-  set last_misses $round_misses
 }
 
 # output

@@ -51,10 +51,10 @@ Open:
 - The plan's clock figures: `clk` skew 122.2 ps against 60 ps and mean insertion 378.7 ps against about 300 ps
   (own clock report, extracted, SS).
 - Release 1.0: one clean-checkout `make signoff` of the landing commit, then `signoff run --release`.
-- The alarm's constraints are not applied in sign-off's timing: its timer reads `u_sensor/alarm` as no valid start
-  point (STA-1554, in the timing logs of run 013b), so the 300 ps bound on the alarm net and the cut of its hold
-  relation are not timed there, although the exceptions item passes. The flow's OpenROAD timer applies them (run
-  013's global-route report: 216.4 ps of slack on the bound).
+- Correction to the last landing: the alarm's constraints are applied in sign-off's timing. Its timer warns that
+  `u_sensor/alarm` is no valid start point (STA-1554), but times the path from it under the 300 ps bound: in the
+  release run on run 013b, `u_sensor/alarm` to the alarm capture flop's `SETN` meets with 211.1 ps (SS), 235.3 ps
+  (TT) and 250.6 ps (FF), and no removal check from the alarm is reported, so the hold cut holds as well.
 
 `signoff run --release` on run 013b's build folder ends **SIGNOFF FAIL** (25 passed; failed: slack, clocks,
 electrical), as recorded in `runs/013_clean_run.rst`.
@@ -106,7 +106,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make sensor-lef` | `views/thermal_droop_monitor.lef` from its generator; `make sensor-lef-test` shows the generator refusing the run 006 view |
 | `make sensor-route` | the sensor alone, buffered on its signal pins and routed; `make sensor-route-test` shows the run 006 view ending with markers (about 30 minutes) |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | `4_cts.odb`, `5_1_grt.odb` (global route and its repair), `5_route.odb`, `6_final.odb` and `6_final.gds` |
-| `make eco` | `5_eco.odb`, which the final stage reads: design rules, setup and hold repaired on the extracted route, then every signal net routed again from the new global route, in rounds (`ECO_ROUNDS`, default one) |
+| `make eco` | `5_eco.odb`, which the final stage reads: design rules, setup and hold repaired on the extracted route, then every signal net routed again from the new global route, in rounds (`ECO_ROUNDS`, default two) |
 | `make eco-test` | the ECO stage on a build folder without a routed database and on a broken one, both of which must fail |
 | `make clock-report` | insertion delay and skew of each clock tree |
 | `make signoff` | the hand-off views, the complete `signoff run` on the build folder, then the project's own checks (`scripts/own_checks.sh`) and the model check |
