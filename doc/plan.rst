@@ -233,6 +233,13 @@ at the east end than at the west (run 006). A gated sub-tree stays below its gat
 rest, bank 5's write-data tree ran up to the band and down again and set the late end (run 012b, 116 ps after the
 mean).
 
+The tree builder clusters registers up to 50 um across without regard to the macros, so a leaf can take
+registers from the channels on both sides of a macro. Such a leaf, one with a register more than 25 um from its
+buffer and a gap of over 5 um between its registers, is split at the widest gap: the far part gets a buffer of its
+own, of the same cell and fed from the same net. Run 013b's worst clock-pin slew (107.63 ps at TT) was on one such
+leaf; on run 013's placement the split took 38 leaves, and no register leaf reaches over 31.2 um (tree probes in the
+record of runs 014 and 015).
+
 The channel bottoms hang 120 um of branch below the band and come out late, so the tree is balanced afterwards:
 every branch whose registers all arrive more than 40 ps ahead of the late end (the 99th percentile of the register
 arrivals at SS) gets a chain of BUFx4 in front of its driver, in rounds, until no branch can take a whole buffer

@@ -40,4 +40,8 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 013   grt      -139.0    -8,445.4   -19.1    0         not run  after legalizing      ``013_clean_run.rst``
 013   route    -146.9    -11,348.7  -13.9    0         0        extracted             ``013_clean_run.rst``
 013   eco      -59.6     -798.2     +7.3     0         15,812   round 1 not kept      ``013_clean_run.rst``
+013b  final    -50.3     -774.0     +4.0     0         0        SIGNOFF FAIL          ``013_clean_run.rst``
+014   place    +14.3     0          not run  not run   not run  55,051 cells, 54.8%   ``014_015_release_attempt.rst``
+014   cts      -8.4      -13.2      +9.0     not run   not run  mean 352.6 ps         ``014_015_release_attempt.rst``
+014   grt      -213.4    -30,323.3  +10.0    0         not run  stopped here          ``014_015_release_attempt.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

@@ -117,6 +117,129 @@ foreach inst $ungated_buffers {
   }
 }
 puts "cts: $trunk_moved trunk buffers moved from the bank row to the north band"
+
+# leaves split at a macro
+# The tree builder clusters registers without regard to the macros, up to 50 um across. clknet_leaf_419 took
+# registers from two channels, and its buffer, placed between them over a macro and legalized into one channel,
+# reached a register 43.8 um away on the other side: 107.63 ps of clock-pin slew at TT (run 013b, at most 60 ps).
+# A leaf with a sink farther than leaf_reach from its buffer is split at the widest gap between its sinks, across
+# or along the row, if that gap is over leaf_gap: the far part gets a buffer of its own, of the same cell and fed
+# from the same net, at the middle of its sinks. Otherwise the buffer goes to the middle of its sinks.
+set leaf_reach 25.0
+set leaf_gap 5.0
+set leaves_split 0
+set leaves_moved 0
+set dbu [$block getDbUnitsPerMicron]
+proc widest_gap {sinks axis} {
+  set coordinates {}
+  foreach inst $sinks {
+    lappend coordinates [lindex [$inst getLocation] $axis]
+  }
+  set coordinates [lsort -integer $coordinates]
+  set gap 0
+  set cut 0
+  for {set i 1} {$i < [llength $coordinates]} {incr i} {
+    set width [expr {[lindex $coordinates $i] - [lindex $coordinates [expr {$i - 1}]]}]
+    if {$width > $gap} {
+      set gap $width
+      set cut [expr {([lindex $coordinates $i] + [lindex $coordinates [expr {$i - 1}]]) / 2}]
+    }
+  }
+  return [list $gap $cut]
+}
+proc middle {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend leaf_nets $net
+  }
+}
+foreach net $leaf_nets {
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([string match BUF* [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL")} {
+      set leaf 0
+      break
+    }
+    lappend sinks $inst
+  }
+  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set reach 0
+  foreach inst $sinks {
+    lassign [$inst getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach <= $leaf_reach * $dbu} {
+    continue
+  }
+  lassign [widest_gap $sinks 0] gap_x cut_x
+  lassign [widest_gap $sinks 1] gap_y cut_y
+  if {max($gap_x, $gap_y) <= $leaf_gap * $dbu} {
+    $driver setLocation {*}[middle $sinks]
+    incr leaves_moved
+    continue
+  }
+  set axis [expr {$gap_x >= $gap_y ? 0 : 1}]
+  set cut [expr {$axis == 0 ? $cut_x : $cut_y}]
+  set low {}
+  set high {}
+  foreach inst $sinks {
+    if {[lindex [$inst getLocation] $axis] < $cut} {
+      lappend low $inst
+    } else {
+      lappend high $inst
+    }
+  }
+  # the buffer keeps the part on its side
+  if {[lindex [list $driver_x $driver_y] $axis] < $cut} {
+    set near $low
+    set far $high
+  } else {
+    set near $high
+    set far $low
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set name [$net getName]_split
+  set far_net [odb::dbNet_create $block $name]
+  $far_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $far_net
+  foreach inst $far {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $net} {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+    }
+  }
+  $buffer setLocation {*}[middle $far]
+  $buffer setPlacementStatus PLACED
+  $driver setLocation {*}[middle $near]
+  incr leaves_split
+}
+puts "cts: $leaves_split leaves split at their widest gap, $leaves_moved leaf buffers moved to the middle of their\
+  registers"
 set_propagated_clock [all_clocks]
 detailed_placement
 
