@@ -83,3 +83,30 @@ puts the buffer back in one channel. The split gives the far part of such a leaf
 same cell and fed from the same net, at the middle of its registers: 38 leaves were split, the register leaves
 reach 31.2 um at most, and the stage ends with better setup and hold. The registers spread 11 ps more. The tree
 stage now splits leaves (``flow/stages/cts.tcl``); its effect on the routed clock-pin slew is not measured yet.
+
+Run 015: wires bounded to 100 um in design-rule repair (trial, not committed to the flow)
+----------------------------------------------------------------------------------------
+
+Run 015 starts from run 014's synthesis and floorplan, with the leaf split in the tree stage and
+``repair_design -max_wire_length 100`` at placement, global route and ECO (the resizer's own bound on the
+platform's wire RC is 151 um; it warns, RSZ-0065, that a shorter bound adds wire delay on its model). The trial
+lives on a branch of its own (``e1``); its only change against this commit is that bound, one variable in the
+design setup and its use in the three ``repair_design`` calls.
+
+::
+
+    place: wns 23.0 ps, tns 0.0 ps, 55601 cells, utilization 55.1%          (run 013: +14.3 ps, 55,051 cells)
+    cts: after repair at SS, setup wns 2.9 ps after hold repair              (run 013: 0.0 ps)
+    route: global route at SS, setup wns -214.9 tns -34482.2 ps, hold wns -50.7 tns -905.8 ps
+    repair_design: 1483 buffers, 1052 nets repaired
+    route: setup repaired at SS, setup wns 10.1 tns 0.0 ps, hold wns -50.7 tns -919.2 ps
+
+Setup repair on global-route parasitics met every endpoint (+10.1 ps, run 013: -27.5 ps, run 014: -154.9 ps),
+but the stage's hold repair and the legalization of its 1,483 design-rule buffers had not ended when this
+record was written, so the figure that matters, the one after legalizing, is not known yet. Given run 014's
+spread, one run does not decide the trial.
+
+A control run with the same tree and no wire bound (``build_e2``) was begun at the same time. Its attempt at a
+region for the window's cells had no effect: the placer logged only its top-level region, and the placement
+stage's figures are run 013's to the digit (+14.3 ps, 55,051 cells). Its tree stage ended with setup -4.8 ps and
+hold +21.5 ps, as in the probe on run 013's placement.

@@ -35,8 +35,10 @@ synthesis and floorplan: the placement stage differs from run 013's from the det
 cells), and the global-route stage's setup repair turned that into -154.9 ps against -27.5 ps. The flow therefore
 does not repeat exactly at a fixed thread count, and a figure at that stage moves by over 100 ps between two runs
 of the same commit. The tree stage now splits leaves whose registers lie on both sides of a macro (the cause of
-run 013b's clock-pin slew misses); that change is judged only at the tree stage so far. The record of runs 014
-and 015 (`runs/014_015_release_attempt.rst`) has the figures and the probes.
+run 013b's clock-pin slew misses); that change is judged only at the tree stage so far. A trial that bounds wires to 100 um in design-rule repair
+(run 015) met setup after the global-route stage's setup repair (+10.1 ps against -27.5 ps in run 013), but its
+figure after legalizing was not in when this landing was made. The record of runs 014 and 015
+(`runs/014_015_release_attempt.rst`) has the figures and the probes.
 
 Closed in run 013b (sign-off PASS): design, bench (16 runs), coverage (100% of lines and branches), mutants (26 of
 30 and 18 of 20), gatesim (the bench on the synthesized and final netlists), size, equiv, rtl, structure,
