@@ -96,7 +96,7 @@ design setup and its use in the three ``repair_design`` calls.
 ::
 
     place: wns 23.0 ps, tns 0.0 ps, 55601 cells, utilization 55.1%          (run 013: +14.3 ps, 55,051 cells)
-    cts: after repair at SS, setup wns 2.9 ps after hold repair              (run 013: 0.0 ps)
+    cts: after repair at SS, setup wns -2.9 tns -5.4 ps, hold wns 7.8 tns 0.0 ps   (run 013: -8.4 ps, +14.4 ps)
     route: global route at SS, setup wns -214.9 tns -34482.2 ps, hold wns -50.7 tns -905.8 ps
     repair_design: 1483 buffers, 1052 nets repaired
     route: setup repaired at SS, setup wns 10.1 tns 0.0 ps, hold wns -50.7 tns -919.2 ps
