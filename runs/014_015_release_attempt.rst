@@ -101,12 +101,40 @@ design setup and its use in the three ``repair_design`` calls.
     repair_design: 1483 buffers, 1052 nets repaired
     route: setup repaired at SS, setup wns 10.1 tns 0.0 ps, hold wns -50.7 tns -919.2 ps
 
-Setup repair on global-route parasitics met every endpoint (+10.1 ps, run 013: -27.5 ps, run 014: -154.9 ps),
-but the stage's hold repair and the legalization of its 1,483 design-rule buffers had not ended when this
-record was written, so the figure that matters, the one after legalizing, is not known yet. Given run 014's
-spread, one run does not decide the trial.
+Setup repair on global-route parasitics met every endpoint (+10.1 ps, run 013: -27.5 ps, run 014: -154.9 ps).
+The hold repair that follows lost it all:
 
-A control run with the same tree and no wire bound (``build_e2``) was begun at the same time. Its attempt at a
-region for the window's cells had no effect: the placer logged only its top-level region, and the placement
-stage's figures are run 013's to the digit (+14.3 ps, 55,051 cells). Its tree stage ended with setup -4.8 ps and
-hold +21.5 ps, as in the probe on run 013's placement.
+::
+
+    repair_timing -hold: -76.8 ps at FF to -2.0 ps, 12 buffers, 4 cells resized,
+                         then a legalization of all 63,560 cells
+    hold_branches: passes 1 to 4, 222, 61, 41 and 43 cells added, none without setup room
+    route: hold repaired at SS, setup wns -164.0 tns -9718.0 ps, hold wns 15.7 tns 0.0 ps
+    route: global route repaired at SS, setup wns -164.1 tns -9805.1 ps, hold wns 15.7 tns 0.0 ps
+    route: global route repaired at FF, setup wns 47.3 tns 0.0 ps, hold wns -28.1 tns -321.1 ps
+
+The resizer's hold repair legalizes the placement itself, so the 1,483 design-rule buffers and the setup
+repair's changes are legalized inside it, and the loss that run 013 took at the stage's own legalization (-27.5
+to -139.0 ps) comes here instead. The worst path after the stage (``5_1_grt_report.txt`` in ``build_e1``) starts
+at ``gen_bank[2].u_bank.read_select[5]``, an ``SDFHx2_ASAP7_75t_R`` that drives 17 loads (36.3 fF) at 254.5 ps of
+slew, through a ``NAND2x1`` on 37.0 fF at 490.6 ps, into the tag macro's ``ce_in``: -164.1 ps. Those slews are
+over the limit, so design-rule repair did not hold through the hold repair either. The 100 um bound is not kept:
+it did not improve the stage's end (-164.1 ps against run 013's -139.0 and run 014's -213.4 ps), and it added
+550 cells at placement.
+
+The control, with the same tree and no wire bound (``build_e2``), read -209.0 ps after its first global route and
+-169.7 ps after setup repair. Its attempt at a region for the window's cells had no effect: a region with no
+group is not seen by the placer, which logged only its top-level region, and the placement stage's figures are
+run 013's to the digit (+14.3 ps, 55,051 cells). Its tree stage ended with setup -4.8 ps and hold +21.5 ps, as
+in the probe on run 013's placement.
+
+What the three runs show
+------------------------
+
+Over runs 013, 014 and 015 the global-route stage's repair reaches -27.5, -154.9 and +10.1 ps, and every run
+loses 110 ps or more when the repair's cells are legalized. The repair places buffers on the Steiner trees of
+nets that cross the bank macros, so many land over a macro; legalization moves them off it, into the nearest
+channel, up to 19 um, and the nets are routed again from there. The next trials are a region for the window's
+cells beside the resolver in the east band (run 016, begun with a region that has a group: the placer now
+reports a window region of 5,736 um2), and a legalization after each repair step, so that each step sees the
+positions of the last.

@@ -44,4 +44,7 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 014   place    +14.3     0          not run  not run   not run  55,051 cells, 54.8%   ``014_015_release_attempt.rst``
 014   cts      -8.4      -13.2      +9.0     not run   not run  mean 352.6 ps         ``014_015_release_attempt.rst``
 014   grt      -213.4    -30,323.3  +10.0    0         not run  stopped here          ``014_015_release_attempt.rst``
+015   place    +23.0     0          not run  not run   not run  55,601 cells, 55.1%   ``014_015_release_attempt.rst``
+015   cts      -2.9      -5.4       +7.4     not run   not run  38 leaves split       ``014_015_release_attempt.rst``
+015   grt      -164.1    -9,805.1   -28.1    0         not run  wires to 100 um       ``014_015_release_attempt.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

@@ -29,16 +29,16 @@ inputs, `make signoff` there redid only the ECO stage (now a full detailed route
 stage after it: final, GDS, views, sign-off, the own checks and the model check. Every figure below is run 013b's
 unless the table names another run.
 
-Run 014, begun as the release run, is one `make signoff THREADS=8` from a clean clone of commit `b65a6cb`. It
-was stopped after its global-route stage, which ended at -213.4 ps against run 013's -139.0 ps on the same
-synthesis and floorplan: the placement stage differs from run 013's from the detailed placer's mirroring on (two
-cells), and the global-route stage's setup repair turned that into -154.9 ps against -27.5 ps. The flow therefore
-does not repeat exactly at a fixed thread count, and a figure at that stage moves by over 100 ps between two runs
-of the same commit. The tree stage now splits leaves whose registers lie on both sides of a macro (the cause of
-run 013b's clock-pin slew misses); that change is judged only at the tree stage so far. A trial that bounds wires to 100 um in design-rule repair
-(run 015) met setup after the global-route stage's setup repair (+10.1 ps against -27.5 ps in run 013), but its
-figure after legalizing was not in when this landing was made. The record of runs 014 and 015
-(`runs/014_015_release_attempt.rst`) has the figures and the probes.
+Run 014, begun as the release run, is one `make signoff THREADS=8` from a clean clone of commit `b65a6cb`. It was
+stopped after its global-route stage, which ended at -213.4 ps against run 013's -139.0 ps on the same synthesis
+and floorplan: the placement stage differs from run 013's from the detailed placer's mirroring on (two cells), and
+the global-route stage's setup repair turned that into -154.9 ps against -27.5 ps. The flow therefore does not
+repeat exactly at a fixed thread count, and a figure at that stage moves by over 100 ps between two runs of the
+same commit. The tree stage now splits leaves whose registers lie on both sides of a macro (the cause of run
+013b's clock-pin slew misses); that change is judged only at the tree stage so far. A trial that bounds wires to
+100 um in design-rule repair (run 015) met setup after the global-route stage's setup repair (+10.1 ps), and its
+hold repair, which legalizes the placement, took it to -164.1 ps; the bound is not kept. The record of runs 014
+and 015 (`runs/014_015_release_attempt.rst`) has the figures and the probes.
 
 Closed in run 013b (sign-off PASS): design, bench (16 runs), coverage (100% of lines and branches), mutants (26 of
 30 and 18 of 20), gatesim (the bench on the synthesized and final netlists), size, equiv, rtl, structure,
@@ -62,8 +62,8 @@ Open:
   buffers that repair sets on them land over a macro and are moved off it. A region for the window beside the
   resolver in the east band is the next trial.
 - Slew at SS: 4 pins at 347.1 ps against 320 ps.
-- Clock-pin slew at TT: 6 of 13,331 pins over 60 ps (107.63 ps at `u_window.gen_entry[22].locator[11]`), all on one leaf
-  whose registers lie on both sides of bank 4's locator macro. The tree stage now splits such leaves (on run 013's
+- Clock-pin slew at TT: 6 of 13,331 pins over 60 ps (107.63 ps at `u_window.gen_entry[22].locator[11]`), all on
+  one leaf whose registers lie on both sides of bank 4's locator macro. The tree stage now splits such leaves (on run 013's
   placement: no register leaf reaches over 31.2 um, against 48.5 um); no routed figure yet.
 - The plan's clock figures: `clk` skew 122.2 ps against 60 ps and mean insertion 378.7 ps against about 300 ps
   (own clock report, extracted, SS).
