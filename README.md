@@ -63,8 +63,8 @@ Open:
   resolver in the east band is the next trial.
 - Slew at SS: 4 pins at 347.1 ps against 320 ps.
 - Clock-pin slew at TT: 6 of 13,331 pins over 60 ps (107.63 ps at `u_window.gen_entry[22].locator[11]`), all on
-  one leaf whose registers lie on both sides of bank 4's locator macro. The tree stage now splits such leaves (on run 013's
-  placement: no register leaf reaches over 31.2 um, against 48.5 um); no routed figure yet.
+  one leaf whose registers lie on both sides of bank 4's locator macro. The tree stage now splits such leaves (on
+  run 013's placement: no register leaf reaches over 31.2 um, against 48.5 um); no routed figure yet.
 - The plan's clock figures: `clk` skew 122.2 ps against 60 ps and mean insertion 378.7 ps against about 300 ps
   (own clock report, extracted, SS).
 - Release 1.0: one clean-checkout `make signoff` of the landing commit, then `signoff run --release`. Run 014
