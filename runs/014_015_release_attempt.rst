@@ -134,7 +134,10 @@ What the three runs show
 Over runs 013, 014 and 015 the global-route stage's repair reaches -27.5, -154.9 and +10.1 ps, and every run
 loses 110 ps or more when the repair's cells are legalized. The repair places buffers on the Steiner trees of
 nets that cross the bank macros, so many land over a macro; legalization moves them off it, into the nearest
-channel, up to 19 um, and the nets are routed again from there. The next trials are a region for the window's
-cells beside the resolver in the east band (run 016, begun with a region that has a group: the placer now
-reports a window region of 5,736 um2), and a legalization after each repair step, so that each step sees the
-positions of the last.
+channel, up to 19 um, and the nets are routed again from there. Run 016 gave the window's 1,978 cells a region over the east band, with a group, and the global placer then
+placed them in it (window region 5,736 um2). The placement stage's legalization stopped (DPL-0036) with 163
+cells it could not place, none of them the window's: the reorder unit's capture flops, the result port's
+output buffers, scan-enable buffers and design-rule buffers, which the global placer had left in the band. The
+same happened with the region marked as suggested instead of inclusive (run 016b). The band's room outside the
+window is therefore the next thing to read, before the region is judged at the global-route stage. The other
+trial is a legalization after each repair step, so that each step sees the positions of the last.

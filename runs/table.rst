@@ -47,4 +47,5 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 015   place    +23.0     0          not run  not run   not run  55,601 cells, 55.1%   ``014_015_release_attempt.rst``
 015   cts      -2.9      -5.4       +7.4     not run   not run  38 leaves split       ``014_015_release_attempt.rst``
 015   grt      -164.1    -9,805.1   -28.1    0         not run  wires to 100 um       ``014_015_release_attempt.rst``
+016   place    not run   not run    not run  not run   not run  DPL-0036, 163 cells   ``014_015_release_attempt.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================
