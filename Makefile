@@ -30,7 +30,7 @@ define run_stage
 	@$(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -40 $(BUILD_DIR)/$(1).log; echo "make: $(1) failed, see $(BUILD_DIR)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-test ir ir-test sources sensor-lef sensor-lef-test sensor-route sensor-route-test picture early ci four-state four-state-test FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-test check-spares check-spares-test ir ir-test sources sensor-lef sensor-lef-test sensor-route sensor-route-test picture early ci four-state four-state-test FORCE
 FORCE:
 
 # synthesis
@@ -53,8 +53,8 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # placement, scan chains and timing reports
-$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_floorplan.odb flow/stages/place.tcl flow/scan_stitch.tcl \
-    $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_floorplan.odb flow/stages/place.tcl flow/clutha_hle/place.tcl flow/clutha_hle/spares.tcl \
+    flow/scan_stitch.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
@@ -139,6 +139,24 @@ early: $(BUILD_DIR)/3_place.odb
 	@grep -q '^SIGNOFF' $(BUILD_DIR)/early.log && ! grep -q -E '^(FAIL|SIGNOFF FAIL)' $(BUILD_DIR)/early.log \
 	  || { echo "early: signoff failed or gave no verdict"; exit 1; }
 
+# spare cells on the placed database, against the record the placement stage wrote
+check-spares: $(BUILD_DIR)/3_place.odb
+	@DATABASE=$(BUILD_DIR)/3_place.odb SPARE_LIST=$(BUILD_DIR)/3_place_spares.csv \
+	  $(OPENROAD) scripts/check_spares.tcl 2>&1 | grep -E '^check_spares'; exit $${PIPESTATUS[0]}
+
+# one spare moved and another joined to a port's net must both be caught
+check-spares-test: $(BUILD_DIR)/3_place.odb
+	@DATABASE=$(BUILD_DIR)/3_place.odb BROKEN_DATABASE=$(BUILD_DIR)/broken_spares.odb \
+	  $(OPENROAD) scripts/break_spares.tcl > $(BUILD_DIR)/break_spares.log 2>&1
+	@if DATABASE=$(BUILD_DIR)/broken_spares.odb SPARE_LIST=$(BUILD_DIR)/3_place_spares.csv \
+	  $(OPENROAD) scripts/check_spares.tcl > $(BUILD_DIR)/broken_spares.log 2>&1; then \
+	  echo "check-spares-test: the check passed a moved and a connected spare"; exit 1; fi
+	@grep -E '^check_spares: FAIL' $(BUILD_DIR)/broken_spares.log
+	@grep -q -E '^check_spares: FAIL spare_\S+ stands at ' $(BUILD_DIR)/broken_spares.log \
+	  && grep -q -E '^check_spares: FAIL spare_\S+/Y is connected to req_ready' $(BUILD_DIR)/broken_spares.log \
+	  || { echo "check-spares-test: the check failed, but not on the broken spares"; exit 1; }
+	@echo "check-spares-test: the moved and the connected spare fail as they must"
+
 # four-state reset check, and the same check on a copy whose write response has lost its reset
 four-state:
 	scripts/four_state.sh
@@ -156,7 +174,7 @@ four-state-test:
 CI_TIMES := $(BUILD_DIR)/ci_times.txt
 # The flow parts take 8 of the 15 cores, and the sign-off items run beside them on the rest.
 CI_THREADS := 8
-CI_FLOW := four-state four-state-test synth floorplan place early check-floorplan check-floorplan-test
+CI_FLOW := four-state four-state-test synth floorplan place early check-floorplan check-floorplan-test check-spares check-spares-test
 ci:
 	@mkdir -p $(BUILD_DIR)
 	@: > $(CI_TIMES)

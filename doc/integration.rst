@@ -195,25 +195,33 @@ Views
 ``make views`` writes the views into ``views/`` of the build folder, from the final database, its extraction and
 its GDS.
 
-=========================  ============================================================================
-file                       content
-=========================  ============================================================================
-``clutha_hle.gds``         a link to the GDS that sign-off judged, top cell ``clutha_hle``
-``clutha_hle.lef``         the abstract: outline, signal pins, supply pins on M9 and obstructions
-``clutha_hle_SS.lib``      timing models of func mode at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-``clutha_hle_TT.lib``      (0.77 V, 0 C), one cell ``clutha_hle`` each
+===========================  ==================================================================================
+file                         content
+===========================  ==================================================================================
+``clutha_hle.gds``           a link to the GDS that sign-off judged, top cell ``clutha_hle``
+``clutha_hle.lef``           the abstract: outline, signal pins, supply pins on M9 and obstructions
+``clutha_hle_SS.lib``        timing models of func mode at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+``clutha_hle_TT.lib``        (0.77 V, 0 C), one cell ``clutha_hle`` each
 ``clutha_hle_FF.lib``
-``clutha_hle.v``           the final netlist, without taps, fill and supply pins
-``clutha_hle_supplies.v``  the same netlist with ``VDD``, ``VSS`` and ``VDD_SENSOR`` ports and every
-                           cell's supply pins
-``clutha_hle_SS.spef``     links to the extracted parasitics, the same file for every corner, since the
-``clutha_hle_TT.spef``     kit has one set of extraction rules
+``clutha_hle.v``             the final netlist, without taps, fill and supply pins
+``clutha_hle_supplies.v``    the same netlist with ``VDD``, ``VSS`` and ``VDD_SENSOR`` ports and every
+                             cell's supply pins
+``clutha_hle_SS.spef``       links to the extracted parasitics, the same file for every corner, since the
+``clutha_hle_TT.spef``       kit has one set of extraction rules
 ``clutha_hle_FF.spef``
-``clutha_hle_func.sdc``    the block's constraints in each mode, as sign-off reads them
-``clutha_hle_shift.sdc``
-``clutha_hle_model.sdc``   the func SDC without ``set_driving_cell``, from which the models are written
-``clutha_hle.sha256``      checksums of the files above
-=========================  ============================================================================
+``clutha_hle_func_SS.sdc``   the block's constraints in func mode at SS, TT and FF, resolved for hand-off
+``clutha_hle_func_TT.sdc``   (see Hand-off constraints)
+``clutha_hle_func_FF.sdc``
+``clutha_hle_shift_SS.sdc``  the same in shift mode
+``clutha_hle_shift_TT.sdc``
+``clutha_hle_shift_FF.sdc``
+``clutha_hle_model.sdc``     the func SDC at SS without ``set_driving_cell``, from which the models are written
+``clutha_hle_spares.csv``    the spare cells as placed, one a line (``instance``, ``cell``, ``x_um``, ``y_um``,
+                             ``orientation``, ``tie_nets``)
+``thermal_droop_monitor.*``  the sensor's abstract (``.lef``), its Liberty at SS, TT and FF (``_SS.lib`` and
+                             the others) and its black-box stub (``.v``), as the block was built with them
+``clutha_hle.sha256``        checksums of the files above
+===========================  ==================================================================================
 
 Each model is written in an OpenROAD session with only its corner loaded, so that no delay of another corner
 enters it. The SDC for the models leaves out ``set_driving_cell``, because ``write_timing_model`` counts the input
@@ -223,8 +231,8 @@ its ``clk`` arcs by 64 to 72 ps and failed the model check on five of its six ar
 The models set aside the SDC's derates, uncertainty and output loads, and the top applies its own. They hold the
 setup and hold of every input and the clock to output of every output, in tables over the output load. In func
 mode ``scan_en`` is held low, so it has no arc, and the shift timing of the scan ports is given by the shift SDC
-alone. The SDCs take the mean clock arrival at the block's registers from the sign-off procedures
-(``/opt/signoff/sdc.tcl``) and are meant for timing the block flat, on its netlist and SPEF.
+alone. The SDCs are meant for timing the block flat, on its netlist and SPEF, each with the Liberty of its
+corner.
 
 The views are built after ``make final gds``::
 
@@ -232,10 +240,14 @@ The views are built after ``make final gds``::
     make model-check        # each model against the block, at SS, TT and FF
     make model-check-test   # the FF model checked as SS, which must fail
     make model-tables       # the clock and port tables above, from the models
+    make handoff-check      # the resolved SDCs against the block's own, at SS, TT and FF
+    make handoff-check-test # two broken copies of the func SDC at SS, which must fail
 
 ``BUILD_DIR`` selects another build folder. The views read the final files by their content and start no stage
-of the flow, so a run's ``6_final.odb``, ``6_final.spef``, ``6_final.v`` and ``6_final.gds`` copied into a folder
-of their own are enough. The GDS and SPEF are links into the build folder, to be copied with ``cp -L``.
+of the flow, so a run's ``6_final.odb``, ``6_final.spef``, ``6_final.v``, ``6_final.gds`` and
+``6_final_spares.csv`` copied into a folder of their own are enough. Without the spare-cell list, or with one
+that lacks its columns or its rows, ``make views`` fails. The GDS and SPEF are links into the build folder, to
+be copied with ``cp -L``.
 
 The model check times six arcs of each model in a top of its own and compares them with the block timed on its
 netlist and SPEF at the same corner, without derate or uncertainty on either side. Each arc must agree within 2
@@ -243,6 +255,49 @@ ps, or within 1% where that is more. The arcs are the setup of ``req_valid``, th
 clock to output of ``res_valid`` and ``req_ready``, the setup of ``s_axi_wvalid`` and the clock to output of
 ``s_axi_rvalid``. In run 018 every arc agreed within 0.8 ps at every corner. In run 006 the FF model checked as
 SS failed on all six, by 41.9 to 281.0 ps (``make model-check-test``).
+
+Hand-off constraints
+--------------------
+
+The block's own SDCs take their port budgets from the sign-off procedures, which name as reference pin of each
+budget the clock pin of the register whose clock arrives nearest the mean arrival of its clock. Sign-off reads
+each mode's SDC in a session of its own for each corner, after the extracted parasitics and with the clock trees
+built, and the procedure picks the register afresh in each session. The registers picked differ from corner to
+corner and from mode to mode, so the hand-off holds one SDC for each mode and corner. ``make views`` reads each
+in the same way on the final database and writes it out with every budget against the register so picked.
+
+A hand-off SDC sources nothing and reads no variable of the flow. It holds both clocks with their uncertainty,
+propagated, the derates (doubled on the memories), the case analysis on ``scan_en``, the ``BUFx2`` driving cell
+and 10 fF load on the ports, and every port budget against its named reference pin. In func mode it also holds
+the 300 ps bound on the alarm with its hold false path. The comments of the block's SDCs are kept, among them the
+written reason of each exception, and a comment gives each reference pin's arrival and the mean at the corner.
+The names are those of ``clutha_hle.v``.
+
+``make handoff-check``, which ``make signoff`` runs after the views, times each mode at SS, TT and FF twice, each
+time in a session of its own. The first reads the final database and its SPEF in OpenROAD with the block's own
+SDC, as sign-off does. The second reads the hand-off set alone in OpenSTA (``clutha_hle.v``, the corner's SPEF
+and resolved SDC), with the kit's NLDM Liberty at the corner, the memories' Liberty and the sensor's Liberty from
+the views. A mode and corner passes when the worst setup and hold slack and the setup and hold slack of every
+endpoint agree within 0.5 ps, and the check prints one PASS or FAIL line for each with both worst figures. A
+missing file, a name that matches nothing and a session that stops all fail. ``make handoff-check-test`` gives
+the check two copies of the func SDC at SS, one with the ``clk`` budgets moved to a register whose arrival is 1
+ps off the reference and one with the reference register renamed, and both must fail.
+
+Reference cells
+---------------
+
+The GDS holds the memories and the sensor only as references, because the kit has no layout for them. Each is
+an empty cell under the name below, placed by the block, and the top must merge the macro's own layout into the
+cell of exactly that name.
+
+==========================  =========  ===================================================
+cell                        instances  use
+==========================  =========  ===================================================
+``fakeram_256x64``          8          tag memory of each bank
+``fakeram_256x128``         8          locator memory of each bank
+``fakeregfile_64x64``       2          digest queue and reorder buffer
+``thermal_droop_monitor``   1          the thermal and droop monitor (``u_sensor``)
+==========================  =========  ===================================================
 
 Sign-off
 --------

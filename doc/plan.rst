@@ -224,6 +224,46 @@ global router therefore holds back a quarter of the tracks on M2 to M4, for the 
 none on M5 to M7. With a quarter held back on every layer, it sent the nets that cross the bank row north through
 a channel and back, and the global-route stage lost 110 to 270 ps of setup (runs 013 to 017).
 
+Spare cells
+-----------
+
+Spare gates allow a metal-only change after tape-out. They stand in 32 clusters of 31 cells each, 992 cells and
+123.2 um2 in all, about 1.3% of the standard-cell area of the placed block. Each cluster holds the same mix, in
+LVT like the block's registers:
+
+==========================  ========  ============================================================
+cell                        count     use
+==========================  ========  ============================================================
+NAND2xp5, NAND2x1           2, 2      two-input NAND
+NOR2xp33, NOR2x1            2, 2      two-input NOR
+INVx1, INVx2, INVx4         2, 2, 1   inverters
+BUFx2, BUFx4                2, 1      buffers
+AO22x1, AOI22xp5            2, 2      and-or, also a two-way multiplexer with an inverter
+XOR2xp5                     2         parity and compare
+SDFHx1, SDFHx2              3, 2      scan flops of the kind the block uses
+TIELOx1                     4         ties, at most 16 spare inputs each
+==========================  ========  ============================================================
+
+Eight clusters run along the north band, 39.7 um apart. Each of the west and east bands and each of the four
+bank channels holds a column of four, 31.5 um apart, so no point of a band or channel is more than about 20 um
+from a cluster. A channel's four clusters add 15.4 um2, or 0.9 points of its density, against the rule of 55%.
+A cluster spreads over rows of at most 6 um, so it fits between a channel's halos (14 um).
+
+The spares are placed before global placement as fixed cells on free sites next to each cluster's centre, and
+global placement works around them. Every input is tied low through the cluster's own tie cells, and every
+output stays open. The gates and the ties are marked dont_touch, so no repair step removes, resizes or swaps
+them. The spare flops are different: their clock pins join the ``clk`` net before placement, so the tree builder
+takes them as registers and clocks them from the nearest leaf, balanced with the rest. A spare flop therefore
+needs only its data and output wired in a metal-only change. It is marked dont_touch once the tree is built,
+since the tree builder stops on a dont_touch sink. No scan flop of the kit has a reset pin, and the block's
+resets are synchronous, so a spare flop takes its reset through a spare AND-OR or NOR gate in front of D, fed
+from the reset register of the unit it joins. Its scan enable and scan input stay tied low, outside every chain,
+and a spare flop on the ``axi_clk`` side is moved to that tree's nearest leaf by rewiring its clock pin.
+
+The flow records the spares as placed (``3_place_spares.csv``) and writes the list from the final database
+into the hand-off set. An own check reads the final database against both: every spare present, of its cell and
+at its place, fixed, its outputs open and its inputs on its own tie nets.
+
 Clock trees
 -----------
 

@@ -15,7 +15,8 @@ CLOCK_DATABASE ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/6_final
 .PHONY: cts grt route eco eco-test final gds clock-report clock-report-test scan-shift scan-shift-test picture-final
 
 # clock trees, then repair at SS and FF
-$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb flow/stages/cts.tcl flow/clock_balance.tcl flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb flow/stages/cts.tcl flow/clutha_hle/clock.tcl flow/clutha_hle/spares.tcl flow/clock_balance.tcl \
+    flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
@@ -25,7 +26,8 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 cts: $(BUILD_DIR)/4_cts.odb
 
 # global route and repair on its parasitics
-$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb flow/stages/grt.tcl flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb flow/stages/grt.tcl flow/clutha_hle/route.tcl flow/hold_branches.tcl \
+    $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version) THREADS=$(GRT_THREADS))
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
@@ -35,7 +37,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
 grt: $(BUILD_DIR)/5_1_grt.odb
 
 # detailed route
-$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_grt.odb flow/stages/route.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_grt.odb flow/stages/route.tcl flow/clutha_hle/route.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version) THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
@@ -45,8 +47,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 route: $(BUILD_DIR)/5_route.odb
 
 # repair on the extracted layout, then routing of the touched nets, in rounds
-$(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb flow/stages/eco.tcl flow/stages/eco_extract.tcl flow/hold_branches.tcl \
-    $(PLATFORM_FILES) $(FUNC_SDC) FORCE
+$(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb flow/stages/eco.tcl flow/stages/eco_extract.tcl flow/clutha_hle/eco.tcl \
+    flow/hold_branches.tcl $(PLATFORM_FILES) $(FUNC_SDC) FORCE
 	$(call refresh_stamp,$(shell openroad -version) THREADS=$(ECO_THREADS) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp
@@ -71,7 +73,7 @@ eco-test: $(BUILD_DIR)/1_synth.v
 	@echo "eco-test: the missing and the broken database fail as they must"
 
 # fill, outputs, extraction, then timing one corner a session
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb flow/stages/final.tcl flow/stages/final_report.tcl \
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb flow/stages/final.tcl flow/clutha_hle/spares.tcl flow/stages/final_report.tcl \
     $(PLATFORM_FILES) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc FORCE
 	$(call refresh_stamp,$(shell openroad -version))
 
@@ -83,7 +85,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	$(call run_stage,6_final_shift_FF,MODE=shift CORNER=FF $(OPENROAD) flow/stages/final_report.tcl)
 	@grep -h -E '^final:' $(BUILD_DIR)/6_final.log $(BUILD_DIR)/6_final_*_??.log
 
-$(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb ;
+$(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final_spares.csv: $(BUILD_DIR)/6_final.odb ;
 
 final: $(BUILD_DIR)/6_final.odb
 
@@ -137,15 +139,17 @@ scan-shift-test: $(BUILD_DIR)/6_final.v
 # signoff ends OPEN (exit 0) when every miss is listed in signoff/pending, and FAIL otherwise.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 .PHONY: signoff own-checks own-checks-test
-# The hand-off views are built first, from the same final files, and the own model check runs with the own checks.
+# The hand-off views are built first, from the same final files, and the own model and hand-off checks run with
+# the own checks.
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v views
 	@mkdir -p $(BUILD_DIR)
 	@status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) > $(BUILD_DIR)/signoff.log 2>&1 \
 	  || status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(BUILD_DIR)/signoff.log | grep -v '^ ' ; \
 	  own=0; $(MAKE) --no-print-directory own-checks || own=$$?; \
 	  model=0; $(MAKE) --no-print-directory model-check || model=$$?; \
+	  handoff=0; $(MAKE) --no-print-directory handoff-check || handoff=$$?; \
 	  grep -E '^SIGNOFF' $(BUILD_DIR)/signoff.log || { echo "signoff: no verdict, see $(BUILD_DIR)/signoff.log"; exit 1; }; \
-	  [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$model -eq 0 ]
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$model -eq 0 ] && [ $$handoff -eq 0 ]
 
 own-checks: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v
 	scripts/own_checks.sh
@@ -157,7 +161,8 @@ own-checks-test:
 	  echo "own-checks-test: the checks passed an empty build"; exit 1; fi
 	@grep -E '^(PASS|FAIL) ' build/own_checks_empty.log
 	@[ $$(grep -c -E '^FAIL (scan_shift|four_state|floorplan|clock_report) ' build/own_checks_empty.log) -ge 3 ] \
-	  && ! grep -q -E '^PASS (scan_shift|floorplan|clock_report) ' build/own_checks_empty.log \
+	  && ! grep -q -E '^PASS (scan_shift|floorplan|clock_report|spares) ' build/own_checks_empty.log \
+	  && grep -q -E '^FAIL spares ' build/own_checks_empty.log \
 	  || { echo "own-checks-test: the checks failed, but not on the empty build"; exit 1; }
 	@echo "own-checks-test: the empty build fails as it must"
 

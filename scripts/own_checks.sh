@@ -39,6 +39,13 @@ else
     record floorplan FAIL "rules ${failed:-none parsed, see own_floorplan.log}"
 fi
 
+# spare cells present, unmoved since placement, outputs open and inputs tied
+if DATABASE=$build_dir/6_final.odb $openroad_cmd scripts/check_spares.tcl > "$build_dir/own_spares.log" 2>&1; then
+    record spares PASS "$(grep -E '^check_spares: PASS' "$build_dir/own_spares.log" | sed 's/^check_spares: PASS, //')"
+else
+    record spares FAIL "$(grep -E '^check_spares: FAIL' "$build_dir/own_spares.log" | tail -1)"
+fi
+
 # insertion and skew of each tree, extracted
 if DATABASE=$build_dir/6_final.odb $openroad_cmd scripts/clock_report.tcl > "$build_dir/own_clock_report.log" 2>&1; then
     while read -r line; do

@@ -2,6 +2,7 @@ set ::env(CORNERS) "SS FF"
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/clutha_hle/setup.tcl
+source flow/clutha_hle/eco.tcl
 source flow/hold_branches.tcl
 
 set route_database $build_dir/5_route.odb
@@ -27,17 +28,6 @@ set_global_routing_layer_adjustment M5-$max_routing_layer $upper_layer_adjustmen
 # (run 009)
 grt::set_critical_nets_percentage 0
 set block [ord::get_db_block]
-
-# margins and limits
-set setup_margin 5
-set hold_margin 10
-# A round takes about 45 minutes with its detailed route (run 013b). ECO_ROUNDS sets the number; make's default
-# is two, since run 013b's one round left 58 misses that a second round can take.
-set round_limit [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set setup_endpoint_limit 30
-set hold_buffer_percent 5
-set hold_endpoint_limit 150
-set route_end_iteration 10
 
 proc minutes {start} {
   return [format %.1f [expr {([clock seconds] - $start) / 60.0}]]

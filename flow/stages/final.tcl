@@ -2,6 +2,7 @@ set ::env(CORNERS) SS
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/clutha_hle/setup.tcl
+source flow/clutha_hle/spares.tcl
 
 read_db $build_dir/5_eco.odb
 
@@ -22,6 +23,7 @@ check_supplies
 # outputs
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
+write_spare_list $build_dir/6_final_spares.csv
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [list $tap_cell {*}$fill_masters] $build_dir/6_final.v
 

@@ -2,8 +2,13 @@ set ::env(CORNERS) "SS FF"
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/clutha_hle/setup.tcl
+source flow/clutha_hle/route.tcl
 
 read_db $build_dir/4_cts.odb
+
+# mirroring, in a fresh session as in the tree stage
+optimize_mirroring
+
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 read_constraints $func_sdc
@@ -58,10 +63,6 @@ insertion_gap
 repair_design -slew_margin 20 -cap_margin 20
 
 # setup on global-route parasitics
-# Runs 005 and 006 left setup to the tree stage and the ECO, since repair here did not finish its first interval
-# in 30 minutes; that was the router's timing-critical share (run 009). Run 011 lost 212 ps of setup from the tree
-# stage to global route, mostly on channel nets.
-set grt_setup_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 5 -skip_last_gasp
 report_corners "setup repaired"
 
@@ -71,9 +72,9 @@ report_corners "setup repaired"
 # database's ECO stage is left with what extraction alone changes.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -setup_margin $grt_hold_setup_margin -hold_margin 10 -max_buffer_percent 10
 source flow/hold_branches.tcl
-hold_repair_branches -parasitics global_routing -setup_margin 10 -hold_margin 10 -max_passes 4
+hold_repair_branches -parasitics global_routing -setup_margin $grt_hold_setup_margin -hold_margin 10 -max_passes 4
 report_corners "hold repaired"
 global_route -start_incremental
 detailed_placement

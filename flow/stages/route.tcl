@@ -2,6 +2,7 @@ set ::env(CORNERS) "SS FF"
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/clutha_hle/setup.tcl
+source flow/clutha_hle/route.tcl
 
 # The global route and its repair are a stage of their own (5_1_grt.odb), so that a tree or repair is judged
 # there and the detailed route starts from the saved database at its own thread count.
@@ -22,10 +23,6 @@ proc report_corners {step} {
 }
 
 # detailed route
-# Run 003 converged to a few hundred markers by the fifth pass and then wandered; passes are capped so that a
-# stage that does not converge ends with its markers listed rather than running on (run 003: eight passes in
-# 51 minutes at 8 threads).
-set route_end_iteration 10
 detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log -verbose 1 \
   -droute_end_iter $route_end_iteration
 check_antennas -report_file $build_dir/5_route_antennas.rpt
