@@ -113,6 +113,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
+  # spare flops stay outside every chain
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {![string match SDFH* [$master getName]]} {
     lappend unscanned $inst
     continue

@@ -92,7 +92,7 @@ dict for {name row} $listed {
   set is_tie [string match TIE* [$master getName]]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
     set net [$iterm getNet]
@@ -117,7 +117,8 @@ dict for {name row} $listed {
       continue
     }
     if {$pin eq "CLK"} {
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      # before the tree is built the spare flops hang on the clock port's own net
+      if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && [lmap port [$net getBTerms] {$port getName}] ne "clk")} {
         miss "$name/CLK is not on a clock net"
       }
       continue

@@ -136,7 +136,7 @@ proc place_spare_cells {} {
     set inputs 0
     foreach master $masters {
       foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ne "CLK"} {
           incr inputs
         }
       }
@@ -196,7 +196,7 @@ proc place_spare_cells {} {
       }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
           continue
         }
         if {[$mterm getName] eq "CLK"} {

@@ -17,7 +17,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # spare cells
 set spare_cells [place_spare_cells]
-puts "place: [llength $spare_cells] spare cells and their ties in [llength [spare_cluster_centres]] clusters"
+puts "place: [llength $spare_cells] spare cells with [llength [get_cells spare_*_TIELO*]] ties in\
+  [llength [spare_cluster_centres]] clusters"
 
 block_place_before_global
 
