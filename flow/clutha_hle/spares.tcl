@@ -117,6 +117,7 @@ proc place_spare_cells {} {
   set row_width [expr {round($spare_row_width * $dbu)}]
   set boxes [spare_obstacles]
   set placed {}
+  set tie_nets {}
   foreach centre [spare_cluster_centres] {
     lassign $centre cluster centre_x centre_y
     set cx [expr {round($centre_x * $dbu)}]
@@ -178,7 +179,6 @@ proc place_spare_cells {} {
 
     # instances, ties and clock
     set ties {}
-    set tie_nets {}
     set index 0
     set tie_loads 0
     foreach location $locations {
@@ -208,17 +208,20 @@ proc place_spare_cells {} {
       }
       lappend placed $inst
     }
-    foreach net $ties {
-      $net setDoNotTouch 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential]} {
-          $inst setDoNotTouch 1
-        }
+    lappend tie_nets {*}$ties
+  }
+
+  # global_connect passes over dont_touch cells, so the supplies come first
+  global_connect
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
       }
     }
   }
-  global_connect
   return $placed
 }
 
