@@ -67,7 +67,7 @@
       "+test=axi_reset",
       "+test=probe",
       "+test=malformed",
-      "+test=backpressure",
+      "+test=backpressure +then=stress",
       "+test=registers",
       "+test=cases"
     ]

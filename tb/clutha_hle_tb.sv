@@ -38,6 +38,7 @@ module clutha_hle_tb;
     real drive_delay;
     real control_delay;
     string test_name;
+    string second_test;
 
     logic clk;
     logic axi_clk;
@@ -2077,6 +2078,95 @@ module clutha_hle_tb;
         wait_idle();
     endtask
 
+    // window stress: a hot key, its bank's other rows, row writes between its lookups, malformed lookups
+    task automatic stress_write_between(input logic [10:0] row, input logic [63:0] hot, input int between);
+        send_beat(0, row);
+        repeat (between)
+            send_lookup(hot);
+        send_beat(1, row);
+        repeat (between)
+            send_lookup(hot);
+        send_beat(2, row);
+    endtask
+
+    task automatic test_stress();
+        logic [63:0] keys [$];
+        logic [63:0] neighbours [$];
+        logic [10:0] bank_rows [$];
+        logic [63:0] hot;
+        logic [12:0] hot_slot;
+        logic [14:0] hot_fingerprint;
+        logic [10:0] row;
+        logic [12:0] slot;
+        logic [14:0] fingerprint;
+        int readiness [3];
+        int fall_before;
+        int pick;
+
+        host_clear();
+        fill_random(300, keys);
+
+        // the hot key starts at position 1 of row 273 (bank 1) and hits in row 274
+        hot_slot = 13'd1093;
+        hot_fingerprint = 15'h2D2D;
+        host_fill_run(hot_slot, 5, hot_fingerprint);
+        host_set(hot_slot + 13'd5, 1, hot_fingerprint, 32'h5000_1098);
+        hot = crafted(hot_slot, hot_fingerprint);
+        bank_rows.push_back(hot_slot[12:2]);
+
+        // keys in other rows of bank 1, half of them present
+        for (int i = 0; i < 24; i++) begin
+            row = {8'($urandom), 3'd1};
+            if (row == hot_slot[12:2])
+                continue;
+            slot = {row, 2'($urandom)};
+            fingerprint = 15'($urandom);
+            if (i % 2 == 0)
+                host_set(slot, 1, fingerprint, $urandom);
+            neighbours.push_back(crafted(slot, fingerprint));
+            bank_rows.push_back(row);
+        end
+        send_used_rows();
+        wait_idle();
+
+        readiness = '{0, 20, 70};
+        foreach (readiness[phase]) begin
+            res_ready_percent = readiness[phase];
+            fall_before = req_ready_fall_edge;
+            for (int i = 0; i < 600; i++) begin
+                pick = $urandom_range(99);
+                if (pick < 40)
+                    send_lookup(hot);
+                else if (pick < 65)
+                    send_lookup(neighbours[$urandom_range(neighbours.size() - 1)]);
+                else if (pick < 77)
+                    send_lookup($urandom_range(1) ? hot : present_key(keys), 0, 6'($urandom_range(63, 1)));
+                else if (pick < 90)
+                    send_lookup(present_key(keys));
+                else if (pick < 96)
+                    send_lookup(random_digest(), $urandom_range(2));
+                else begin
+                    // a slot of the hot key's first row freed or taken, or a neighbour row's locators changed
+                    row = bank_rows[$urandom_range(bank_rows.size() - 1)];
+                    if (row == hot_slot[12:2])
+                        host_occupied[hot_slot + 13'd2] = !host_occupied[hot_slot + 13'd2];
+                    else
+                        for (int k = 0; k < 4; k++)
+                            host_locator[{row, 2'(k)}] = $urandom;
+                    stress_write_between(row, hot, $urandom_range(3));
+                end
+            end
+            if (readiness[phase] == 0) begin
+                wait_cycles(400);
+                if (req_ready_fall_edge == fall_before)
+                    fail("req_ready never fell with the result port stalled");
+                res_ready_percent = 100;
+            end
+            wait_idle();
+        end
+        check_counters();
+    endtask
+
     // registers
     task automatic expect_raw(input logic [11:0] address, input logic [31:0] value, input string what);
         logic [31:0] data;
@@ -2357,6 +2447,25 @@ module clutha_hle_tb;
         end
     endtask
 
+    task automatic run_test(input string name);
+        case (name)
+            "workload": test_workload();
+            "latency": test_latency();
+            "alarm": test_alarm();
+            "repeat": test_repeat();
+            "clear": test_clear();
+            "core_reset": test_core_reset();
+            "axi_reset": test_axi_reset();
+            "probe": test_probe();
+            "malformed": test_malformed();
+            "backpressure": test_backpressure();
+            "registers": test_registers();
+            "cases": test_cases();
+            "stress": test_stress();
+            default: fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
     initial begin
         int seed;
 
@@ -2443,21 +2552,11 @@ module clutha_hle_tb;
         axi_rst_n = 1;
         wait_sweep_done();
 
-        case (test_name)
-            "workload": test_workload();
-            "latency": test_latency();
-            "alarm": test_alarm();
-            "repeat": test_repeat();
-            "clear": test_clear();
-            "core_reset": test_core_reset();
-            "axi_reset": test_axi_reset();
-            "probe": test_probe();
-            "malformed": test_malformed();
-            "backpressure": test_backpressure();
-            "registers": test_registers();
-            "cases": test_cases();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        run_test(test_name);
+
+        // sign-off takes twelve runs at most, so a run may carry a second test
+        if ($value$plusargs("then=%s", second_test))
+            run_test(second_test);
 
         // every run ends idle with the registers in agreement
         res_ready_percent = 100;

@@ -92,6 +92,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make floorplan` | `2_floorplan.odb`: outline, macros, pins, scan flops, taps and power grid |
 | `make place` (default) | `3_place.odb`: placed, repaired, scan chains stitched, timing reports at SS |
 | `make check-floorplan` | the floorplan and scan rules on the placed database |
+| `make check-spares` | the spare cells on the placed database against the placement stage's record; `make check-spares-test` shows a moved and a connected spare failing |
 | `make ir` | static IR drop on the placed grid, with the macro powers that sign-off uses; `make ir-test` shows the grid of run 006 failing on the same placement |
 | `make sources` | `signoff/clutha_hle.sources.toml`, the bumps' feed points on their M9 straps |
 | `make sensor-lef` | `views/thermal_droop_monitor.lef` from its generator; `make sensor-lef-test` shows the generator refusing the run 006 view |
@@ -100,12 +101,15 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make eco` | `5_eco.odb`, which the final stage reads: design rules, setup and hold repaired on the extracted route, then every signal net routed again from the new global route, in rounds (`ECO_ROUNDS`, default two) |
 | `make eco-test` | the ECO stage on a build folder without a routed database and on a broken one, both of which must fail |
 | `make clock-report` | insertion delay and skew of each clock tree |
-| `make signoff` | the hand-off views, the complete `signoff run` on the build folder, then the project's own checks (`scripts/own_checks.sh`) and the model check |
+| `make signoff` | the hand-off views, the complete `signoff run` on the build folder, then the project's own checks (`scripts/own_checks.sh`), the model check and the hand-off check |
 | `make picture-final` | `runs/clutha_hle_final.png`, the routed block |
 | `make scan-shift` | a flush of a known pattern through every scan chain of the final netlist |
-| `make views` | the hand-off views in `build/clutha_hle/views/`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF and SDCs |
+| `make views` | the hand-off views in `build/clutha_hle/views/`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, resolved SDCs for each mode and corner, the sensor's views and the spare-cell list, under one checksums file |
+| `make handoff-check` | the hand-off set timed alone (its netlist, SPEF, resolved SDCs and Liberty) against the block with its own constraints, in both modes at SS, TT and FF; `make handoff-check-test` shows two broken SDCs failing |
 | `make model-check` | each timing model against the block on its netlist and SPEF (`make model-check-test` shows a model of the wrong corner failing) |
 | `make model-tables` | the clock and port tables of `doc/integration.rst`, read from the timing models |
+| `make properties` | every bench test and the stress run on the RTL with the window's properties bound in as assertions (Verilator); `make properties-test` shows each assertion firing on a broken copy |
+| `make formal` | the window's properties in SymbiYosys: bounded run, reach, and a broken copy; `make formal-prove` the unbounded attempt (undecided, see `runs/mutants.rst`) |
 | `make ci` | the test command (below) |
 
 Each stage saves its database under `build/clutha_hle/` and is redone only when the content of its inputs
@@ -115,8 +119,9 @@ changes. `THREADS` (default 4) sets the thread count and `BUILD_DIR` the folder.
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/clutha_hle.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check (`scripts/four_state.sh`, and once with a broken reset to
-see it fail), the flow through placement, `signoff run --early` on the placed database, and the floorplan check
-with its broken-floorplan test. The sign-off items run beside the flow, and `build/clutha_hle/ci_times.txt` lists
+see it fail), the window's three properties as assertions over every bench test on the RTL (`make properties`,
+and `make properties-test` on three broken copies), the flow through placement, `signoff run --early` on the
+placed database, the floorplan check with its broken-floorplan test, and the spare-cell check with its test. The sign-off items run beside the flow, and `build/clutha_hle/ci_times.txt` lists
 the time of each part.
 
 ## Documents
