@@ -144,6 +144,18 @@ chain  clock        flops  returns        ``scan_in`` x (um)  ``scan_out`` x (um
 15     ``axi_clk``  103    inverted       311.148             311.532
 =====  ===========  =====  =============  ==================  ===================
 
+The spare flops are outside every chain, with their scan enable and scan input tied low.
+
+Spare cells
+-----------
+
+From release 1.1 the block holds 992 spare cells for metal-only changes, in 32 clusters along the north band and
+down the west and east bands and every bank channel (the plan, Spare cells). Every input is tied low through a
+tie cell of its own cluster, every output is open, and the spare flops are clocked from the ``clk`` tree. The
+hand-off set lists each spare with its cell, place, orientation and tie nets (``clutha_hle_spares.csv``). A
+metal-only change takes a spare off its tie net and wires its pins to the logic, and the top's sign-off then
+times it as any other cell.
+
 Supplies
 --------
 

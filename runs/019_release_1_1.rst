@@ -1,0 +1,88 @@
+Run 019: a flow that repeats, spare cells and block files
+=========================================================
+
+Release 1.0 did not repeat
+--------------------------
+
+A second ``make signoff THREADS=8`` from a clean clone of commit ``b196185`` (release 1.0) gave run 018's
+figures to the digit up to the tree stage, and differed from the first global route on:
+
+=================================================  ===========================  ==================================
+stage, SS unless named                             run 018                      rebuild of ``b196185``
+=================================================  ===========================  ==================================
+placement                                          +14.3 ps, 55,051 cells       the same
+tree stage                                         -4.8 ps, hold +21.5 ps,      the same
+                                                   FF hold +8.9 ps
+first global route, before repair                  -26.1 ps, hold +17.7 ps      -27.5 ps, hold +19.5 ps
+end of the global-route stage                      -0.9 ps                      -17.7 ps, TNS -70.2 ps
+ECO round 1                                        +12.6 ps, 0 misses           +2.4 ps, 21 misses, 20 markers
+=================================================  ===========================  ==================================
+
+The same commit was built again on this machine through the tree stage (``build_main`` under the cache folder,
+8 threads). Its tree stage gave run 018's figures to the digit once more, and three global-route stages were
+then run from that one tree database at 6 threads, two of them as the flow runs and one with address-space
+randomization off (``setarch -R``). A probe copy of the stage wrote the DEF after every step and hashed it:
+
+======================  ====================  =========
+step                    hash (first 16)       runs equal
+======================  ====================  =========
+tree database           ``b2a981bbd636cc71``  3 of 3
+pin access              ``b2a981bbd636cc71``  3 of 3
+first global route      ``1d40dd20a1074a02``  3 of 3
+(its guides)            ``c356efe86538fea7``  3 of 3
+design-rule repair      ``10b80f4090b03803``  3 of 3
+setup repair            ``9f07d2cefd22af96``  3 of 3
+hold repair             ``9a9e9d4e1c6ea1a7``  3 of 3
+legalized, end          ``c9eadca331275c08``  3 of 3
+======================  ====================  =========
+
+All three ended at -17.7 ps and TNS -70.2 ps, the rebuild's figures, so the global-route stage repeats exactly
+from one tree, and the rebuild's tree was this one, not run 018's. The two trees had the same figures, so they
+differed below what the stage reports.
+
+The placement and tree stages were then run twice on the same inputs (the block-file move below, and the
+unmoved flow again). The DEFs differ only in the orientation of three cells after placement and two after the
+tree stage, and the logs only in the count of mirrored cells (25,519 against 25,518) and the HPWL after it.
+``optimize_mirroring``, the last placement command of both stages, is the one step that did not repeat. Run in a
+fresh session on one database, it gave the same DEF four times, at 1 and at 8 threads. The likely cause, not
+proven, is that late in a long session its choices follow the order of objects in memory, which the threaded
+steps before it leave different from run to run. The global route follows every pin, so two or three mirrored cells are enough to move a route and every
+repair after it.
+
+The flow now mirrors at the start of the next session: the tree stage mirrors the placed database right after
+reading it, and the global-route stage the tree's. Neither the placement nor the tree stage mirrors at its end.
+Run 019's two copies (below) test this.
+
+The rebuild's worst path at the end of the global-route stage was inside bank 5: ``capture_fingerprint[5]`` to
+``result_locator[8]``, with two balance buffers on the launching branch (+56 ps), the capturing register clocked
+60 ps earlier from another branch of the tree, and a 122 ps HB4xp67 hold cell on the setup-critical input of the
+result's OAI21. On this machine's copy, setup repair took the stage to +10.2 ps, hold repair to +0.9 ps and
+legalizing the repair's cells to -17.7 ps. Hold repair in the tree and global-route stages now keeps 20 ps of
+setup slack on the pins it delays (``-setup_margin``, and the same margin for the branch repair), and the
+global-route stage's setup repair aims at 30 ps, which covers the 18.6 ps that legalization cost. Putting one
+bank's registers on one sub-tree was not tried.
+
+Block files
+-----------
+
+The block's placement channel work, its clock-tree plan, the tree stage's margins, the global-route setup margin,
+the detailed-route pass limit and the ECO margins, limits and rounds moved out of the generic stages into
+``flow/clutha_hle/place.tcl``, ``clock.tcl``, ``route.tcl`` and ``eco.tcl``. The stages read the block only
+through these files, and each stage's stamp hashes the block file it reads. Placement and the tree stage were
+run on the moved flow from the baseline's synthesis and floorplan at 8 threads (``h3`` under the cache folder),
+and the tree stage again on the baseline's placed database:
+
+==========================================  ==========================================  ==================
+item                                        baseline, unmoved flow                      moved flow
+==========================================  ==========================================  ==================
+placement figures                           +14.3 ps, TNS 0, 55,051 cells, 54.8%        the same
+bank cells moved into their channels        1,060                                       1,060
+placement report, scan chains               \                                           identical
+placement DEF                               \                                           3 orientations
+tree stage, all 38 ``cts:`` lines           -4.8 ps, hold +21.5 ps, FF hold +8.9 ps     identical
+tree report                                 \                                           identical
+tree DEF                                    \                                           2 orientations
+==========================================  ==========================================  ==================
+
+The orientations are the mirroring above: a second run of the unmoved placement differed from the baseline in
+three orientations as well. These are run 018's placement and tree figures.
