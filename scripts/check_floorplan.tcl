@@ -558,9 +558,16 @@ proc chain_loads {net} {
   return [list $inputs $ports]
 }
 
+# spare flops stay outside every chain
 set scan_flops [dict create]
+set spare_flops [dict create]
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [plain_name $inst]]} {
+    dict set spare_flops [plain_name $inst] 1
+  } else {
     dict set scan_flops [plain_name $inst] [clock_root [$inst findITerm CLK]]
   }
 }
@@ -614,6 +621,10 @@ for {set chain 0} {$chain < $required_chain_count} {incr chain} {
   }
   lappend chain_summary [llength $members]
 }
+set chained_spares [lmap name [dict keys $chained] {expr {[dict exists $spare_flops $name] ? $name : [continue]}}]
+if {[llength $chained_spares]} {
+  lappend chain_problems "[llength $chained_spares] spare flops in a chain, such as [lindex $chained_spares 0]"
+}
 set unchained [lmap name [dict keys $scan_flops] {expr {[dict exists $chained $name] ? [continue] : $name}}]
 if {[llength $unchained]} {
   lappend chain_problems "[llength $unchained] scan flops in no chain, such as [lindex $unchained 0]"
@@ -621,7 +632,7 @@ if {[llength $unchained]} {
 set axi_flops [llength [lmap {name clock} $scan_flops {expr {$clock eq "axi_clk" ? $name : [continue]}}]]
 rule scan_chains [expr {![llength $chain_problems]}] \
   [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 4] ", "] :
-    "$required_chain_count chains of [tcl::mathfunc::min {*}$chain_summary] to [tcl::mathfunc::max {*}$chain_summary] flops, [dict size $scan_flops] in all, chain $required_axi_chain holds the $axi_flops axi_clk flops, none ends on a synchronizer's first stage"}]
+    "$required_chain_count chains of [tcl::mathfunc::min {*}$chain_summary] to [tcl::mathfunc::max {*}$chain_summary] flops, [dict size $scan_flops] in all, chain $required_axi_chain holds the $axi_flops axi_clk flops, none ends on a synchronizer's first stage, [dict size $spare_flops] spare flops outside"}]
 
 if {$failures} {
   puts "check_floorplan: $failures rules failed on $database"
