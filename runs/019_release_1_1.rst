@@ -86,3 +86,66 @@ tree DEF                                    \                                   
 
 The orientations are the mirroring above: a second run of the unmoved placement differed from the baseline in
 three orientations as well. These are run 018's placement and tree figures.
+
+Spare cells
+-----------
+
+The plan's section on spare cells gives the mix, the clusters and how a spare flop is clocked. The placement
+stage places them right after reading the floorplan, ahead of the channel blockages, on free sites next to each
+cluster's centre, and writes their record (``3_place_spares.csv``). Three faults came out of the first tries and
+are fixed: the flops' clock pins are of clock type and were skipped when the pins were joined, the scan stitcher
+took the spare flops for chain members, and ``global_connect`` passes over dont_touch cells, so the supplies are
+joined before the gates and ties are marked. The floorplan check now keeps spare flops out of the chain count
+and fails on a spare flop found in a chain.
+
+``make check-spares`` on run 019's placed database::
+
+    check_spares: PASS, 992 spares (123.2 um2) as placed, fixed, outputs open, inputs tied
+
+``make check-spares-test`` moves one spare by a site and joins another's output to ``req_ready``, and the check
+fails on both::
+
+    check_spares: FAIL spare_north0_5_NAND2xp5 stands at 19.656 143.370 MX, listed at 19.602 143.370 MX
+    check_spares: FAIL spare_north0_13_INVx1/Y is connected to req_ready
+
+Before its clock pins were joined, the check also failed every one of the 160 spare flops of a trial database
+(``CLK is not on a clock net``).
+
+Run 019
+-------
+
+Run 019 is ``make signoff THREADS=8`` on commit ``80e780b`` in a worktree of its own (``wt_019a``, build folder
+``build_019a`` under the cache folder), with the synthesis and floorplan of ``build_main`` copied in, since their
+inputs had not changed. A second copy (``wt_019b``, ``build_019b``) ran the same commit through the global-route
+stage. The two copies' DEFs were equal after placement (``8c21892bcdf4bfa6``), after the tree stage
+(``5b91b697319ebb80``) and after the global-route stage (``3bea516e250af28e``), and so were their reports.
+
+================================  ==========================  ============================  ==========================
+stage, SS unless named            run 018                     rebuild of ``b196185``        run 019
+================================  ==========================  ============================  ==========================
+placement                         +14.3 ps, 55,051 cells      the same                      -24.7 ps, TNS -151.5 ps,
+                                                                                            56,034 cells, 55.1%
+tree stage before repair          -47.0 ps                    -47.0 ps (this machine)       -82.2 ps
+tree stage                        -4.8 ps, hold +21.5 ps,     the same                      -14.4 ps, hold +16.5 ps,
+                                  FF hold +8.9 ps                                           FF hold +11.7 ps
+first global route                -26.1 ps, hold +17.7 ps     -27.5 ps, hold +19.5 ps       -31.0 ps, hold +7.1 ps
+end of the global-route stage     -0.9 ps, FF hold +5.2 ps    -17.7 ps, TNS -70.2 ps        +11.5 ps, hold +12.2 ps,
+                                                                                            FF hold +0.8 ps
+detailed route                    1 marker                    14 markers                    107 markers
+ECO round 0 (extracted)           -5.8 ps, FF hold -19.7 ps,  -3.3 ps, FF hold -11.6 ps,    -21.0 ps, FF hold -17.4 ps,
+                                  49 misses                   88 misses                     134 misses
+@ECO_ROWS@
+================================  ==========================  ============================  ==========================
+
+The spares cost the placement 39 ps. The worst placed path runs from a window entry's ``complete`` flop in the
+east band to ``u_resolver.result_word``, down a buffered net to channel 1 (x = 124, y = 7 um) and back up
+through the sensor gap to the east band. The tree stage could not repair it (-14.1 ps after setup repair), and
+its launching branch carries three balance buffers (+80 ps) while the capturing resolver register hangs from
+another major branch 83 ps earlier. The global-route stage, with its new margin, took it to +11.5 ps. The
+extracted route read -21.0 ps on the same kind of path, a window entry to ``result_word[1]`` through a weak
+AND4x1 on a 14 fF wire.
+
+All 107 router markers lie in one box of 5.6 x 8.7 um at the mouth of channel 1 (x = 121.3 to 126.9 um,
+y = 127.6 to 136.3 um), none within 3 um of a spare: shorts and end-of-line spacing on M2 to M7, still falling
+when the pass limit of ten stopped the router (193 after the ninth pass, 107 after the tenth). The detailed
+route took 62 minutes at 12 threads.

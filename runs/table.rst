@@ -58,4 +58,8 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 018   eco      +12.6     0          +3.9     0         0        round 1, 0 misses     ``017_018_release.rst``
 018   final    +12.6     0          +3.9     0         0        5 stale pending rows  ``017_018_release.rst``
 018   release  +12.6     0          +3.9     0         0        SIGNOFF PASS          ``017_018_release.rst``
+019   place    -24.7     -151.5     not run  not run   not run  56,034 cells, 55.1%   ``019_release_1_1.rst``
+019   cts      -14.4     -52.7      +11.7    not run   not run  992 spares            ``019_release_1_1.rst``
+019   grt      +11.5     0          +0.8     0         not run  two copies equal      ``019_release_1_1.rst``
+019   route    -21.0     -42.5      -17.4    0         107      extracted             ``019_release_1_1.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

@@ -14,39 +14,53 @@ frozen at commit `258fe46` (doc/plan.rst, RTL freeze).
 
 ## Status
 
-**Signed off at `clutha_hle` by run 018.** Run 018 is one `make signoff THREADS=8` from a clean clone of commit
-`73b4390` with `build/` a link to an empty folder, and every figure below is run 018's (record
-`runs/017_018_release.rst`). Its complete `signoff run` (signoff 1.6d) passed every check in both modes at SS, TT
-and FF. The only items that failed were the five rows that `signoff/pending` still held from run 013b (setup at
-SS, slew at SS and clock-pin slew at TT), under which nothing failed any more. Those rows are removed, and the
-list is empty. `signoff run signoff/clutha_hle.toml --release` on run 018's build folder, with that empty list and
-with `runs/signoff.csv` written by `signoff run --record` from the same build folder, ends **SIGNOFF PASS** (28
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults).
-The project's own checks pass on run 018: all 16 scan chains flush on the final netlist, no control output is
-unknown after reset, the floorplan rules hold on the routed database (SLVT 4.1% of cells, channels at most 48.3%),
-the clock report, and the model check (six arcs of each corner's model within its tolerance of the block).
+**Release 1.0 is signed off at `clutha_hle` by run 018** (commit `b196185`, tag `v1.0`). Every figure in the
+targets table below is run 018's. **Release 1.1 is not signed off yet.** Its flow changes have landed and run 019
+has built them through @RUN019_STAGE@ (record `runs/019_release_1_1.rst`), but its release run, one `make signoff`
+from a clean checkout ending in `signoff run --release`, has not been made.
 
-Release 1.0 is this commit. Its layout and views are run 018's, built by the flow of commit `73b4390`; the files
-that the flow's stages hash have not changed since. The views are built by `make views` (see Building and
-`doc/integration.rst`). The lock item reads N/A in a clone, which has no lock folder beside it, and passes in CI.
+What release 1.1 has so far, and which run gave each figure:
 
-What closed it: the global-route stage held back a quarter of the tracks on every layer, and since the macros
-block M1 to M4, a net crossing the bank row had only three quarters of M6 over a macro. The router sent such
-nets north through a channel and back, and every repair after that was lost to legalization (runs 013 to 016).
-With nothing held back on M5 to M7, run 018's global-route stage ended at -0.9 ps against run 013's -139.0 ps,
-the routed layout read -5.8 ps before the ECO stage, and one ECO round left no miss. The leaf split in the tree
-stage took the clock-pin slew from 107.63 ps (run 013b) to 27.47 ps at TT.
+- The flow repeats. A rebuild of release 1.0 gave run 018's figures to the tree stage and lost 16.8 ps more in
+  the global-route stage. On this machine three global-route stages from one tree database were equal at every
+  step. Two runs of the placement and tree stages differed only in the mirroring of two or three cells, which
+  `optimize_mirroring` at the end of a long session gave differently on the same input. It now runs at the start
+  of the next session, and run 019's two copies (`019a`, `019b`, 8 threads) gave equal DEFs after placement, the
+  tree stage and the global-route stage.
+- Hold repair keeps 20 ps of setup on the pins it delays, and the global-route stage repairs setup to 30 ps, since
+  legalizing its cells cost the rebuild 18.6 ps. Run 019's global-route stage ended at +11.5 ps at SS, against
+  -0.9 ps in run 018 and -17.7 ps in the rebuild.
+- Spare cells: 992 cells (123.2 um2) in 32 clusters of 31, along the north band and down each band and bank
+  channel, fixed before global placement, inputs tied low, outputs open, the spare flops on the `clk` tree
+  (the plan, Spare cells). `make check-spares` checks them on the placed database and the own checks on the final
+  one, and the list goes into the hand-off set.
+- The hand-off SDCs are written resolved, one for each mode and corner, with no procedure, variable or path of
+  this machine, and `make handoff-check` times the hand-off set alone against the block's own constraints. It was
+  exercised on stand-in final files made from a tree database, not yet on a routed block.
+- The hand-off set holds the sensor's views and the spare-cell list under its checksums, and the integration
+  notes list the reference cells of the GDS.
+- The block's placement channel work, clock-tree plan and route and ECO settings live in `flow/clutha_hle/`, and
+  the moved flow gave run 018's placement and tree figures to the digit before the spares went in.
+- The window's three properties are assertions over every bench test on the RTL, each seen to fire on a broken
+  copy, and the stress run is part of the bench. The unbounded proof is undecided (`runs/mutants.rst`).
 
-Open, none of them a sign-off item:
+Open:
 
-- The plan's clock figures: `clk` skew 94.4 ps against 60 ps and mean insertion 372.2 ps against about 300 ps
-  (own clock report, extracted, SS). Port-register skew, which sign-off judges, is 28.6 ps against 47.15 ps.
-- The flow does not repeat exactly at a fixed thread count: runs 013 and 014 of the same inputs differ from the
-  detailed placer's mirroring on (`runs/014_015_release_attempt.rst`). Runs 017 and 018 matched to the digit up
-  to the global route.
+- Release 1.1's release run and its sign-off.
+@RUN019_OPEN@
+- An ECO round still takes up every wire and routes the whole block again. Why the incremental route of run 013
+  left 15,812 markers was not found: no experiment was run on a routed database this session.
+- One bank's registers on one sub-tree was not tried. The plan's clock aims stand: run 018 had `clk` skew 94.4 ps
+  against 60 ps and mean insertion 372.2 ps against about 300 ps.
+- The formal proof of the window's properties is undecided; the bounded run holds for 16 frames.
 - Figures that rest on the SRAMs' typical-only views or on the sensor's assumed TT and FF views are estimates.
 
-The figures of runs 006 to 016 are in their own records.
+## Releases
+
+| release | commit | sign-off run | what changed |
+| --- | --- | --- | --- |
+| 1.0 | `b196185` (tag `v1.0`) | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
+| 1.1 | not yet | not yet | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions |
 
 ## Targets
 
