@@ -134,7 +134,9 @@ end of the global-route stage     -0.9 ps, FF hold +5.2 ps    -17.7 ps, TNS -70.
 detailed route                    1 marker                    14 markers                    107 markers
 ECO round 0 (extracted)           -5.8 ps, FF hold -19.7 ps,  -3.3 ps, FF hold -11.6 ps,    -21.0 ps, FF hold -17.4 ps,
                                   49 misses                   88 misses                     134 misses
-@ECO_ROWS@
+ECO round 1                       +12.6 ps, FF hold +3.9 ps,  +2.4 ps, FF hold -2.4 ps,     -4.3 ps, hold +12.1 ps,
+                                  0 misses, 54.3 min          21 misses, 105.3 min          FF hold +5.3 ps, 2 slew,
+                                                                                            156 markers, 62.5 min
 ================================  ==========================  ============================  ==========================
 
 The spares cost the placement 39 ps. The worst placed path runs from a window entry's ``complete`` flop in the
@@ -149,3 +151,25 @@ All 107 router markers lie in one box of 5.6 x 8.7 um at the mouth of channel 1 
 y = 127.6 to 136.3 um), none within 3 um of a spare: shorts and end-of-line spacing on M2 to M7, still falling
 when the pass limit of ten stopped the router (193 after the ninth pass, 107 after the tenth). The detailed
 route took 62 minutes at 12 threads.
+
+The ECO round repaired the timing: 322 cells added, setup -4.3 ps at SS on one endpoint, hold +12.1 ps at SS
+and +5.3 ps at FF, two slew pins. Its detailed route, from every wire taken up, went 28,051, 5,016, 3,536, 716,
+456, 416, 407, 386, 352, 230 and 156 markers over its passes and stopped at the limit of ten, with all 156 in one
+box at the same channel mouth (x = 122.5 to 127.0 um, y = 126.6 to 138.5 um), at the corner of bank 3's tag
+macro. 159 misses against 134 before the round, so the stage kept the routed input. The run was stopped there,
+before the final stage, to land.
+
+What the next run takes up: the congestion at channel 1's mouth (the congestion map there, and the pass limit of
+ten, under which both routes were still falling), and the window-to-resolver paths, whose launch and capture
+registers stand in the east band but hang from different major branches of the tree, with the balance buffers on
+the launching side.
+
+Not done
+--------
+
+- The incremental detailed route of an ECO round (run 013: 15,812 markers with the untouched nets' wires kept)
+  was not investigated. No routed database was free for an experiment beside run 019's own detailed routes,
+  which need about 30 GB each.
+- Putting one bank's registers on one sub-tree was not tried.
+- The hand-off check ran on stand-in final files made from a tree database, not on a routed block.
+- Release 1.1's release run was not made.

@@ -62,4 +62,5 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 019   cts      -14.4     -52.7      +11.7    not run   not run  992 spares            ``019_release_1_1.rst``
 019   grt      +11.5     0          +0.8     0         not run  two copies equal      ``019_release_1_1.rst``
 019   route    -21.0     -42.5      -17.4    0         107      extracted             ``019_release_1_1.rst``
+019   eco      -4.3      -4.3       +5.3     0         156      round 1 not kept      ``019_release_1_1.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

@@ -27,7 +27,7 @@ set swapped 0
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base vt]} {
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base vt]} {
     continue
   }
   if {[incr index] % 2} {

@@ -16,7 +16,7 @@ frozen at commit `258fe46` (doc/plan.rst, RTL freeze).
 
 **Release 1.0 is signed off at `clutha_hle` by run 018** (commit `b196185`, tag `v1.0`). Every figure in the
 targets table below is run 018's. **Release 1.1 is not signed off yet.** Its flow changes have landed and run 019
-has built them through @RUN019_STAGE@ (record `runs/019_release_1_1.rst`), but its release run, one `make signoff`
+has built them through one ECO round (record `runs/019_release_1_1.rst`), but its release run, one `make signoff`
 from a clean checkout ending in `signoff run --release`, has not been made.
 
 What release 1.1 has so far, and which run gave each figure:
@@ -47,7 +47,11 @@ What release 1.1 has so far, and which run gave each figure:
 Open:
 
 - Release 1.1's release run and its sign-off.
-@RUN019_OPEN@
+- Run 019 did not close. One ECO round took setup at SS to -4.3 ps (one endpoint) and met hold, but its
+  detailed route stopped at its pass limit with 156 router markers, all in one box at the north-east corner of
+  channel 1's mouth (x = 122.5 to 127.0 um, y = 126.6 to 138.5 um), so the stage kept the routed input (107
+  markers there, setup -21.0 ps). The run was stopped before its final stage. The spares cost placement 39 ps
+  (+14.3 to -24.7 ps), on a window-to-resolver path whose launching branch carries three balance buffers.
 - An ECO round still takes up every wire and routes the whole block again. Why the incremental route of run 013
   left 15,812 markers was not found: no experiment was run on a routed database this session.
 - One bank's registers on one sub-tree was not tried. The plan's clock aims stand: run 018 had `clk` skew 94.4 ps
