@@ -10,5 +10,6 @@ set grt_hold_setup_margin 20
 # detailed route passes
 # Run 003 converged to a few hundred markers by the fifth pass and then wandered; passes are capped so that a
 # stage that does not converge ends with its markers listed rather than running on (run 003: eight passes in
-# 51 minutes at 8 threads).
-set route_end_iteration 10
+# 51 minutes at 8 threads). Run 019 stopped at the tenth pass with its markers still falling (230, 193, 107, all
+# in one box at the mouth of channel 1), and its later passes took about 3 minutes each, so the cap is 20.
+set route_end_iteration 20
