@@ -63,4 +63,8 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 019   grt      +11.5     0          +0.8     0         not run  two copies equal      ``019_release_1_1.rst``
 019   route    -21.0     -42.5      -17.4    0         107      extracted             ``019_release_1_1.rst``
 019   eco      -4.3      -4.3       +5.3     0         156      round 1 not kept      ``019_release_1_1.rst``
+020   place    -24.7     -151.5     not run  not run   not run  56,034 cells, 55.1%   ``020_release_run.rst``
+020   cts      -14.4     -52.7      +11.7    not run   not run  DEF as run 019        ``020_release_run.rst``
+020   grt      +11.5     0          +0.8     0         not run  DEF as run 019        ``020_release_run.rst``
+020   route    -21.0     -45.1      -18.1    0         8        extracted, 20 passes  ``020_release_run.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================
