@@ -86,3 +86,66 @@ the 6 x 10 um box at the corner of bank 3's tag macro.
     route: detailed route (placement estimates) at SS, setup wns -37.3 tns -1419.4 ps, hold wns -26.1 tns -163.7 ps
     eco: round 0 (5_route.odb), setup wns -21.0 tns -45.1 ps at SS, hold wns -9.9 ps at SS and -18.1 ps at FF,
          8 slew 0 cap 0 fanout violations, 0 cells added, 8 router markers, 36 misses, 1.7 min
+
+ECO stage
+---------
+
+::
+
+    eco: round 1, 612 cells new or changed, 2326 nets touched, 1955 of them unrouted first, then the wires of
+         all 61298 routed nets taken up
+    eco: round 1 steps (min), design rules 0.4, threshold swaps 0.6, setup 0.0, hold 0.3, placement 0.1,
+         global route 0.0, detailed route 91.0, extraction 1.6
+    eco: round 1, setup wns -3.2 tns -3.2 ps at SS, hold wns 13.2 ps at SS and 7.0 ps at FF, 2 slew 0 cap
+         0 fanout violations, 323 cells added, 2 router markers, 5 misses, 93.9 min
+
+The round's detailed route went 27,955, 5,014, 3,517, 602, 391, 348, 292, 285, 239, 189, 157, 60, 48, 48, 8, 7,
+22, 22, 19, 2 and 2 markers over its 21 passes. Against run 019's round, the new pass cap and setup margin took
+the misses from 159 to 5:
+
+- Two markers, again at channel 1's mouth and again against supply via landings: a signal beside the regular VDD
+  strap at x = 126.705 um (y = 133.1 um), and ``scan_enable_chain7_group8_net`` beside the VSS row-end strap at
+  x = 124.74 um (y = 135.0 um).
+- One setup endpoint at -3.2 ps: a window entry's ``complete`` (entry 23) to the resolver, whose launching branch
+  carries the three balance buffers (``clock_delay0`` to ``2``, 80 ps), through weak gates on long wires
+  (an OA222x2 into 14.4 fF, 112.6 ps, and an AND4x1 into 14.1 fF, 79.6 ps).
+- Two clock pins over the 320 ps slew limit: the inputs of ``clkbuf_leaf_421_clk_regs`` (321.4 ps) and
+  ``clkbuf_leaf_419_clk_regs`` (320.5 ps). Both hang on ``clknet_6_33__leaf_clk_regs``, which one BUFx16f at
+  x = 201.3, y = 130.1 um drives down two columns of leaf buffers 40 um apart (x = 165 and 204 um, y = 5 to 34
+  um): nine BUFx16f inputs at the end of a net over 100 um long. Run 019's round had the same two pins at 321.2
+  and 320.4 ps. Repair leaves clock nets alone, so a second round could not take them.
+
+Run 020 was stopped by hand at the start of its second round. The second round would have routed every net once
+more (91 minutes) and could not have removed the two clock-pin slews, so no final stage, sign-off or release bars
+ran on run 020, and release 1.1 is not signed off. The machine went to the probe below instead.
+
+Probe: row-end straps that end above their rows
+-----------------------------------------------
+
+Nine of the ten markers left at the mouth by run 020's two routes lie on the M3 or M4 landings of supply via
+stacks, five of them on the row-end straps that serve channel 1's east rail ends and run on up the north band.
+A probe branch (``probe-row-end-straps``, commit ``0a6fac8``) ends each row-end strap, and removes its vias, one
+rail above the last row that ends beside it (y = 130.61 um at the bank row): 17 straps shortened and 4,649 via
+shapes removed above them. It was built from run 020's synthesis at 4 threads (``build_pdn`` under the cache
+folder, ``make route``):
+
+==========================  =============================  =============================
+item                        run 020                        probe
+==========================  =============================  =============================
+own IR check, placement     VDD 1.09%, VSS 1.03%           VDD 1.10%, VSS 1.05%
+placement                   -24.7 ps, TNS -151.5 ps        the same (identical report)
+tree stage                  -14.4 ps, hold +16.5 ps,       the same
+                            FF hold +11.7 ps
+first global route          -31.0 ps                       -44.3 ps
+end of global-route stage   +11.5 ps, hold +12.2 ps,       +2.2 ps, hold +21.9 ps,
+                            FF hold +0.8 ps                FF hold +8.5 ps
+guides through the corner   719 nets                       726 nets
+==========================  =============================  =============================
+
+The regular straps at x = 121.26 and 126.66 um keep their via stacks at the mouth; the probe leaves them.
+
+A first probe (``build_mouth`` under the cache folder, not kept in any branch) put a partial blockage at 40% over
+the band 10 um above each channel's mouth during global placement. The densest window at channel 1's mouth fell
+from 70.3 to 66.2% after placement and from 76.9 to 70.9% after the global-route stage, and the nets through the
+corner box from 719 to 669. Placement read -9.1 ps and the tree stage +1.1 ps, but the global-route stage ended at
+-33.3 ps (TNS -446.1 ps) once its hold cells were in, and the probe was not routed. It is not part of the flow.

@@ -67,4 +67,5 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 020   cts      -14.4     -52.7      +11.7    not run   not run  DEF as run 019        ``020_release_run.rst``
 020   grt      +11.5     0          +0.8     0         not run  DEF as run 019        ``020_release_run.rst``
 020   route    -21.0     -45.1      -18.1    0         8        extracted, 20 passes  ``020_release_run.rst``
+020   eco      -3.2      -3.2       +7.0     0         2        round 1, 2 clk slews  ``020_release_run.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

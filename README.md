@@ -15,21 +15,22 @@ frozen at commit `258fe46` (doc/plan.rst, RTL freeze).
 ## Status
 
 **Release 1.0 is signed off at `clutha_hle` by run 018** (commit `b196185`, tag `v1.0`). Every figure in the
-targets table below is run 018's. **Release 1.1 is not signed off yet.** Its flow changes have landed and run 019
-has built them through one ECO round (record `runs/019_release_1_1.rst`), but its release run, one `make signoff`
-from a clean checkout ending in `signoff run --release`, has not been made.
+targets table below is run 018's. **Release 1.1 is not signed off.** Its release run, run 020 (`make signoff
+THREADS=8` from a clean clone of commit `8985136`, record `runs/020_release_run.rst`), ended its first ECO round
+with 5 misses and was stopped, so no sign-off ran on it.
 
 What release 1.1 has so far, and which run gave each figure:
 
 - The flow repeats. A rebuild of release 1.0 gave run 018's figures to the tree stage and lost 16.8 ps more in
-  the global-route stage. On this machine three global-route stages from one tree database were equal at every
-  step. Two runs of the placement and tree stages differed only in the mirroring of two or three cells, which
-  `optimize_mirroring` at the end of a long session gave differently on the same input. It now runs at the start
-  of the next session, and run 019's two copies (`019a`, `019b`, 8 threads) gave equal DEFs after placement, the
-  tree stage and the global-route stage.
-- Hold repair keeps 20 ps of setup on the pins it delays, and the global-route stage repairs setup to 30 ps, since
-  legalizing its cells cost the rebuild 18.6 ps. Run 019's global-route stage ended at +11.5 ps at SS, against
-  -0.9 ps in run 018 and -17.7 ps in the rebuild.
+  the global-route stage; the cause was `optimize_mirroring` at the end of a long session, which now runs at the
+  start of the next one. Run 019's two copies and run 020, from an empty build folder, gave equal DEFs after
+  placement, the tree stage and the global-route stage, and run 020's synthesis, floorplan and placed databases
+  equal run 019's byte for byte.
+- Hold repair keeps 20 ps of setup on the pins it delays, and the global-route stage repairs setup to 30 ps. Runs
+  019 and 020 ended that stage at +11.5 ps at SS (run 018 -0.9 ps, the rebuild -17.7 ps).
+- The detailed route and the ECO rounds run up to 20 passes, and the ECO rounds repair setup to 15 ps. Run 020's
+  detailed route ended at 8 markers (run 019 at ten passes: 107), and its first ECO round at setup -3.2 ps on one
+  endpoint, hold +13.2 ps at SS and +7.0 ps at FF, 2 clock-pin slews and 2 markers (run 019's round: 159 misses).
 - Spare cells: 992 cells (123.2 um2) in 32 clusters of 31, along the north band and down each band and bank
   channel, fixed before global placement, inputs tied low, outputs open, the spare flops on the `clk` tree
   (the plan, Spare cells). `make check-spares` checks them on the placed database and the own checks on the final
@@ -46,16 +47,24 @@ What release 1.1 has so far, and which run gave each figure:
 
 Open:
 
-- Release 1.1's release run and its sign-off.
-- Run 019 did not close. One ECO round took setup at SS to -4.3 ps (one endpoint) and met hold, but its
-  detailed route stopped at its pass limit with 156 router markers, all in one box at the north-east corner of
-  channel 1's mouth (x = 122.5 to 127.0 um, y = 126.6 to 138.5 um), so the stage kept the routed input (107
-  markers there, setup -21.0 ps). The run was stopped before its final stage. The spares cost placement 39 ps
-  (+14.3 to -24.7 ps), on a window-to-resolver path whose launching branch carries three balance buffers.
-- An ECO round still takes up every wire and routes the whole block again. Why the incremental route of run 013
-  left 15,812 markers was not found: no experiment was run on a routed database this session.
+- Release 1.1's sign-off. Run 020's first ECO round left 5 misses (run 020's record, ECO stage):
+  - two router markers at channel 1's mouth, each against the M3 landing of a supply via stack. Nine of the ten
+    markers left by run 020's two routes stand on such landings, five on the row-end straps, which the power grid
+    runs up the whole core though they serve only the bank row. The branch `probe-row-end-straps` ends them above
+    their rows (IR drop 1.10% and 1.05% against 1.09% and 1.03%); its route was running at this landing and is
+    not yet in the flow;
+  - one setup endpoint at -3.2 ps, a window entry to the resolver whose launching branch carries three balance
+    buffers (80 ps);
+  - two clock pins at 321.4 and 320.5 ps against the 320 ps limit, the leaf buffers of one `clk` net that runs
+    over 100 um from the north band down two channel columns; run 019 had the same two. Repair leaves clock
+    nets alone, so they need the tree stage.
+- An ECO round takes up every wire and routes the whole block again (91 minutes in run 020). A probe that kept
+  the untouched wires and took up only the touched nets and those over changed cells routed to 7 markers after
+  19 passes, where run 013's kept wires had stood at 15,812, but took as long, since the router still visits the
+  whole die; no timing came from it.
 - One bank's registers on one sub-tree was not tried. The plan's clock aims stand: run 018 had `clk` skew 94.4 ps
   against 60 ps and mean insertion 372.2 ps against about 300 ps.
+- The hand-off check has not run on a routed block.
 - The formal proof of the window's properties is undecided; the bounded run holds for 16 frames.
 - Figures that rest on the SRAMs' typical-only views or on the sensor's assumed TT and FF views are estimates.
 
@@ -64,7 +73,7 @@ Open:
 | release | commit | sign-off run | what changed |
 | --- | --- | --- | --- |
 | 1.0 | `b196185` (tag `v1.0`) | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
-| 1.1 | not yet | not yet | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions |
+| 1.1 | not yet (release run 020 from `8985136`) | none: run 020 stopped after its first ECO round with 5 misses | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions |
 
 ## Targets
 
