@@ -29,6 +29,7 @@ for {set center [expr {$core_x0 + $m5_offset}]} {$center < $core_x1} {set center
   lappend regular_straps [list VDD $center] [list VSS [expr {$center + $net_step}]]
 }
 set row_ends [dict create]
+set row_end_tops [dict create]
 lassign $sensor_grid_box keep_x0 keep_y0 keep_x1 keep_y1
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -42,7 +43,12 @@ foreach row [$block getRows] {
     set at_core_edge [expr {abs($x - ($side eq "west" ? $core_x0 : $core_x1)) < 1e-3}]
     set in_keepout [expr {$x >= $keep_x0 && $x <= $keep_x1 && $y >= $keep_y0 && $y <= $keep_y1}]
     if {!$at_core_edge && !$in_keepout} {
-      dict set row_ends [format %.3f $x] $side
+      set key [format %.3f $x]
+      dict set row_ends $key $side
+      set row_top [expr {double([$box yMax]) / $dbu}]
+      if {![dict exists $row_end_tops $key] || $row_top > [dict get $row_end_tops $key]} {
+        dict set row_end_tops $key $row_top
+      }
     }
   }
 }
@@ -59,6 +65,7 @@ proc strap_gap {left right straps} {
 }
 
 set row_end_straps {}
+set row_end_cuts {}
 set row_end_count 0
 dict for {x side} $row_ends {
   set inward [expr {$side eq "west" ? 1.0 : -1.0}]
@@ -91,6 +98,7 @@ dict for {x side} $row_ends {
   if {!$placed} {
     error "pdn: no room for $missing straps within $row_end_reach um of the row end at x = $x"
   }
+  lappend row_end_cuts [list $left [expr {$left + $group_width}] [dict get $row_end_tops $x]]
   set center [expr {$left + $m5_width / 2.0}]
   foreach net_name $missing {
     lappend row_end_straps [list $net_name $center]
@@ -145,6 +153,55 @@ add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# row-end straps end above their rows
+# A row-end strap serves the rail ends beside a macro, but pdngen runs it the height of the core, and from the
+# bank row's top up it stacks vias from M2 to M6 on every rail of the north band. At channel 1's mouth these stacks
+# stood beside the bank macros' top pins among 70% of cells, and every marker left by run 020's detailed route
+# was a spacing to a supply's M3 or M4 via landing there, or to the macro. Each row-end strap and its vias now end
+# one rail above the last row that ends beside it.
+set cut_margin 0.2
+set cut_wires 0
+set cut_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set shorten {}
+    set remove {}
+    foreach sbox [$swire getWires] {
+      set x0 [expr {double([$sbox xMin]) / $dbu}]
+      set x1 [expr {double([$sbox xMax]) / $dbu}]
+      set y0 [expr {double([$sbox yMin]) / $dbu}]
+      set y1 [expr {double([$sbox yMax]) / $dbu}]
+      foreach cut $row_end_cuts {
+        lassign $cut cut_x0 cut_x1 row_top
+        set cut_y [expr {$row_top + $cut_margin}]
+        if {$x0 < $cut_x0 - 1e-3 || $x1 > $cut_x1 + 1e-3 || $y1 <= $cut_y} {
+          continue
+        }
+        if {[$sbox isVia] || $y0 >= $cut_y} {
+          lappend remove $sbox
+        } else {
+          lappend shorten [list $sbox [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] \
+            [expr {round($cut_y * $dbu)}] [$sbox getWireShapeType]]
+        }
+        break
+      }
+    }
+    foreach item $shorten {
+      lassign $item sbox layer bx0 by0 bx1 by1 shape_type
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $layer $bx0 $by0 $bx1 $by1 $shape_type
+      incr cut_wires
+    }
+    foreach sbox $remove {
+      odb::dbSBox_destroy $sbox
+      incr cut_vias
+    }
+  }
+}
+puts "pdn: [llength $row_end_cuts] row-end strap groups end above their rows, $cut_wires straps shortened,\
+  $cut_vias shapes above them removed"
 
 # ground over the sensor
 # The sensor grid cuts the core straps around the sensor on M8 and M9, and pdngen will not
