@@ -1,7 +1,8 @@
 # margins and limits
 # Repair aims setup_margin above zero on the extracted route. Run 019's first round repaired to 5 ps and ended at
-# -4.3 ps once every net was routed again, so the margin covers that 9 ps spread.
-set setup_margin 15
+# -4.3 ps once every net was routed again (a 9 ps spread), and run 020's repaired to 15 ps and ended at -3.2 ps
+# (18.2 ps), so the margin covers the larger spread with 7 ps to spare.
+set setup_margin 25
 set hold_margin 10
 # A round takes about 45 minutes with its detailed route (run 013b). ECO_ROUNDS sets the number; make's default
 # is two, since run 013b's one round left 58 misses that a second round can take.
@@ -12,3 +13,10 @@ set hold_endpoint_limit 150
 # Run 019's first round stopped at the tenth pass with 352, 230 and 156 markers in its last three passes, all at
 # the mouth of channel 1, so the cap is that of the detailed-route stage.
 set route_end_iteration 20
+# A clock net with an input pin over clock_slew_threshold gets a repeater for each column of its loads
+# (clock_column_gap apart). clknet_6_33__leaf_clk_regs ran from the north band down two channel columns:
+# its leaf buffers' input slew was 258.1 ps on one route (the row-end probe) and 321.4 ps on another (run 020's
+# first ECO round), against the SS libraries' limit of 320 ps, so the threshold lies 70 ps under the limit and covers
+# that 63 ps spread. On the row-end probe's route it takes three nets (258.1 to 320.0 ps); the next is at 201.5 ps.
+set clock_slew_threshold 250
+set clock_column_gap 10.0
