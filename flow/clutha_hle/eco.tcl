@@ -20,3 +20,6 @@ set route_end_iteration 20
 # that 63 ps spread. On the row-end probe's route it takes three nets (258.1 to 320.0 ps); the next is at 201.5 ps.
 set clock_slew_threshold 250
 set clock_column_gap 10.0
+# A signal net's cells within marker_keepout of a marker left by the last route move out of that box before the
+# next round routes again: about eight M3 tracks, enough to take a register's output pin off a supply via stack.
+set marker_keepout 0.3

@@ -250,6 +250,85 @@ proc clock_slew_repeaters {round} {
   return [list $nets_split $repeaters]
 }
 
+# cells beside the last route's markers
+# A marker that the router leaves after all its passes tends to come back at the same place on the next full
+# route: net _04576_ met the M3 landing of the regular VDD strap at x = 126.705 um, y = 133.6 um, in run 020's
+# first ECO round and again in the row-end probe's detailed route, from the output pin of a register that stands
+# against the strap's via stack. So before a round routes again, each cell of a marker's signal nets that lies
+# within marker_keepout of the marker is moved sideways out of that box, away from the marker, and legalized
+# with the round's other changes.
+proc read_markers {drc_file} {
+  set stream [open $drc_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set markers {}
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^violation type:} $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line match sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+        $line match x0 y0 x1 y1 layer]} {
+      lappend markers [list $x0 $y0 $x1 $y1 $layer $nets]
+    } elseif {[string trim $line] ne ""} {
+      error "eco: unparsed line in $drc_file: $line"
+    }
+  }
+  if {[llength $markers] != [drc_markers $drc_file]} {
+    error "eco: $drc_file lists [drc_markers $drc_file] markers, [llength $markers] read with their boxes"
+  }
+  return $markers
+}
+
+proc clear_marker_sites {drc_file round} {
+  global marker_keepout
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved [dict create]
+  foreach marker [read_markers $drc_file] {
+    lassign $marker x0 y0 x1 y1 layer nets
+    set box_x0 [expr {round(($x0 - $marker_keepout) * $dbu)}]
+    set box_y0 [expr {round(($y0 - $marker_keepout) * $dbu)}]
+    set box_x1 [expr {round(($x1 + $marker_keepout) * $dbu)}]
+    set box_y1 [expr {round(($y1 + $marker_keepout) * $dbu)}]
+    set center_x [expr {($box_x0 + $box_x1) / 2}]
+    set count 0
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]} {
+          continue
+        }
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] <= $box_x0 || [$bbox xMin] >= $box_x1 || [$bbox yMax] <= $box_y0 || [$bbox yMin] >= $box_y1} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {([$bbox xMin] + [$bbox xMax]) / 2 < $center_x} {
+          set new_x [expr {$x - ([$bbox xMax] - $box_x0)}]
+        } else {
+          set new_x [expr {$x + ($box_x1 - [$bbox xMin])}]
+        }
+        $inst setLocation $new_x $y
+        dict set moved [$inst getName] $inst
+        incr count
+      }
+    }
+    # a hard blockage keeps the legalizer from putting a cell back into the box, and goes after legalization
+    if {$count} {
+      lappend ::marker_blockages [odb::dbBlockage_create $block $box_x0 $box_y0 $box_x1 $box_y1]
+    }
+    puts [format "eco: round %d, marker on %s at (%.3f, %.3f) between %s: %d cells moved out of %.1f um round it" \
+      $round $layer $x0 $y0 [join $nets {, }] $count $marker_keepout]
+  }
+  return [dict values $moved]
+}
+
 # detailed route of the touched nets
 # The router can stop with DRT-1231 (a pin without access point) on a net that repair did not touch. That net's
 # wires are destroyed as well and the route is run again, a few times at most.
@@ -300,6 +379,7 @@ set best_database $route_database
 set best_drc_file $route_drc_file
 set best_misses [misses $figures $markers]
 set last_misses $best_misses
+set last_drc_file $route_drc_file
 
 for {set round 1} {$round <= $round_limit} {incr round} {
   # A round after the first that stops on a Tcl error leaves the rounds before it in place: the stage keeps the
@@ -364,8 +444,13 @@ for {set round 1} {$round <= $round_limit} {incr round} {
     }
     lappend steps "hold [minutes $step_start]"
 
-    # legalize only new and resized cells
+    # legalize only new, resized and moved cells
     set step_start [clock seconds]
+    set moved [dict create]
+    set ::marker_blockages {}
+    foreach inst [clear_marker_sites $last_drc_file $round] {
+      dict set moved [$inst getName] $inst
+    }
     set changed {}
     set locked {}
     set cells 0
@@ -376,7 +461,7 @@ for {set round 1} {$round <= $round_limit} {incr round} {
         incr cells
         continue
       }
-      if {[instance_signature $inst] ne [dict get $signatures $name]} {
+      if {[instance_signature $inst] ne [dict get $signatures $name] || [dict exists $moved $name]} {
         lappend changed $inst
       } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -386,6 +471,9 @@ for {set round 1} {$round <= $round_limit} {incr round} {
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
+    }
+    foreach blockage $::marker_blockages {
+      odb::dbBlockage_destroy $blockage
     }
     check_placement -verbose
     global_connect
@@ -437,6 +525,7 @@ for {set round 1} {$round <= $round_limit} {incr round} {
       break
     }
     set last_misses $round_misses
+    set last_drc_file $build_dir/5_eco_round${round}_drc.rpt
   } message]
   if {$code == 1} {
     if {$round == 1} {
