@@ -140,9 +140,18 @@ first global route          -31.0 ps                       -44.3 ps
 end of global-route stage   +11.5 ps, hold +12.2 ps,       +2.2 ps, hold +21.9 ps,
                             FF hold +0.8 ps                FF hold +8.5 ps
 guides through the corner   719 nets                       726 nets
+detailed route (20 passes)  8 markers                      1 marker
+placement-estimate timing   not read                       -37.2 ps, TNS -1,387.3 ps;
+after the detailed route                                   FF hold -111.8 ps
 ==========================  =============================  =============================
 
-The regular straps at x = 121.26 and 126.66 um keep their via stacks at the mouth; the probe leaves them.
+The probe's detailed route ran at 12 threads (``make route``) and went 27,347, 4,982, 3,638, 923, 523, 385,
+317, 276, 221, 51, 27 and 23 markers over its first twelve passes, then stood at 1 marker from pass 13 to pass 20
+(run 020's route at the same passes: 107, 63, and so on down to 8). No marker is left on a row-end strap. The one
+marker is a signal beside the regular VDD strap at x = 126.705 um, y = 133.6 um (M3), at the same mouth: the
+regular straps at x = 121.26 and 126.66 um keep their via stacks there, and the probe leaves them. The timing
+after the detailed route is read with placement estimates only, as in every route stage; the extracted figures
+are those of the ECO stage (run 021's record). The change went into the flow at commit ``55ae252``.
 
 A first probe (``build_mouth`` under the cache folder, not kept in any branch) put a partial blockage at 40% over
 the band 10 um above each channel's mouth during global placement. The densest window at channel 1's mouth fell
