@@ -115,7 +115,7 @@ the misses from 159 to 5:
   um): nine BUFx16f inputs at the end of a net over 100 um long. Run 019's round had the same two pins at 321.2
   and 320.4 ps. Repair leaves clock nets alone, so a second round could not take them.
 
-Run 020 was stopped by hand at the start of its second round. The second round would have routed every net once
+Run 020 was stopped at the start of its second round. The second round would have routed every net once
 more (91 minutes) and could not have removed the two clock-pin slews, so no final stage, sign-off or release bars
 ran on run 020, and release 1.1 is not signed off. The machine went to the probe below instead.
 

@@ -68,4 +68,12 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 020   grt      +11.5     0          +0.8     0         not run  DEF as run 019        ``020_release_run.rst``
 020   route    -21.0     -45.1      -18.1    0         8        extracted, 20 passes  ``020_release_run.rst``
 020   eco      -3.2      -3.2       +7.0     0         2        round 1, 2 clk slews  ``020_release_run.rst``
+021   place    -24.7     -151.5     not run  not run   not run  56,034 cells, 55.1%   ``021_release_run.rst``
+021   cts      -14.4     -52.7      +11.7    not run   not run  as run 020            ``021_release_run.rst``
+021   grt      +2.2      0          +8.5     0         not run  two copies equal      ``021_release_run.rst``
+021   route    -12.0     -12.0      -15.2    0         1        extracted, 20 passes  ``021_release_run.rst``
+021   eco      +10.8     0          -5.7     0         0        round 1, 2 FF holds   ``021_release_run.rst``
+021   eco      +20.4     0          +8.9     0         0        round 2, 0 misses     ``021_release_run.rst``
+021   final    +17.5     0          +8.9     0         0        SIGNOFF PASS          ``021_release_run.rst``
+021   release  +17.5     0          +8.9     0         0        SIGNOFF PASS          ``021_release_run.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

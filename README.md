@@ -14,30 +14,40 @@ frozen at commit `258fe46` (doc/plan.rst, RTL freeze).
 
 ## Status
 
-**Release 1.0 is signed off at `clutha_hle` by run 018** (commit `b196185`, tag `v1.0`). Every figure in the
-targets table below is run 018's. **Release 1.1 is not signed off.** Its release run, run 020 (`make signoff
-THREADS=8` from a clean clone of commit `8985136`, record `runs/020_release_run.rst`), ended its first ECO round
-with 5 misses and was stopped, so no sign-off ran on it.
+Release 1.0 was signed off at `clutha_hle` by run 018 (commit `b196185`, tag `v1.0`). Release 1.1's release
+run is run 021: `make signoff THREADS=8` from a clean
+clone of commit `27d1c1a`, with `build/` a link to an empty folder on a machine whose cache folder was empty
+(record `runs/021_release_run.rst`). **Release 1.1 is signed off at `clutha_hle` by run 021:** the complete
+sign-off and `signoff run --release` both end SIGNOFF PASS, every own check passes, and the hand-off check,
+the model check and the spare check pass on the routed block. Every figure in the targets table below is run
+021's.
 
-What release 1.1 has so far, and which run gave each figure:
+What release 1.1 has, and which run gave each figure:
 
 - The flow repeats. A rebuild of release 1.0 gave run 018's figures to the tree stage and lost 16.8 ps more in
   the global-route stage; the cause was `optimize_mirroring` at the end of a long session, which now runs at the
-  start of the next one. Run 019's two copies and run 020, from an empty build folder, gave equal DEFs after
-  placement, the tree stage and the global-route stage, and run 020's synthesis, floorplan and placed databases
-  equal run 019's byte for byte.
-- Hold repair keeps 20 ps of setup on the pins it delays, and the global-route stage repairs setup to 30 ps. Runs
-  019 and 020 ended that stage at +11.5 ps at SS (run 018 -0.9 ps, the rebuild -17.7 ps).
-- The detailed route and the ECO rounds run up to 20 passes, and the ECO rounds repair setup to 15 ps. Run 020's
-  detailed route ended at 8 markers (run 019 at ten passes: 107), and its first ECO round at setup -3.2 ps on one
-  endpoint, hold +13.2 ps at SS and +7.0 ps at FF, 2 clock-pin slews and 2 markers (run 019's round: 159 misses).
+  start of the next one. Run 019's two copies and run 020 gave equal DEFs after placement, the tree stage and the
+  global-route stage. On the flow as it now stands, run 021's global-route stage and a second copy of it from
+  run 021's tree database gave one DEF and equal reports, and run 021 gave run 020's placement and tree figures.
+- Hold repair keeps 20 ps of setup on the pins it delays, and the global-route stage repairs setup to 30 ps. Run
+  021 ended that stage at +2.2 ps at SS, hold +21.9 ps at SS and +8.5 ps at FF (run 018 -0.9 ps, the rebuild
+  -17.7 ps).
+- The row-end M5 straps of the power grid end one rail above the last row beside them, where they ran up the
+  whole core and dropped via stacks into the densest cells at channel 1's mouth (run 020's record). Run 021's
+  detailed route ended at 1 marker (run 020: 8); sign-off's static drop on run 021 is 1.11% on `VDD` and 1.09%
+  on `VSS`, as in run 018.
+- Each ECO round gives a clock net with an input pin over 250 ps a repeater for each column of its loads, moves
+  the cells of each marker of the last route off it, and repairs setup to 25 ps. Run 021's ECO stage: round 1 at
+  +10.8 ps, no slew, no marker, two hold endpoints at -5.7 and -5.2 ps at FF under a new repeater; round 2 at
+  +20.4 ps, hold +17.2 ps at SS and +8.9 ps at FF, no miss (50 and 46 minutes of detailed route at 12 threads).
 - Spare cells: 992 cells (123.2 um2) in 32 clusters of 31, along the north band and down each band and bank
   channel, fixed before global placement, inputs tied low, outputs open, the spare flops on the `clk` tree
   (the plan, Spare cells). `make check-spares` checks them on the placed database and the own checks on the final
   one, and the list goes into the hand-off set.
 - The hand-off SDCs are written resolved, one for each mode and corner, with no procedure, variable or path of
-  this machine, and `make handoff-check` times the hand-off set alone against the block's own constraints. It was
-  exercised on stand-in final files made from a tree database, not yet on a routed block.
+  this machine, and `make handoff-check` times the hand-off set alone against the block's own constraints. On
+  run 021's routed block it gave the same slack at every endpoint (57,253 in func, 33,968 in shift) in both
+  modes at SS, TT and FF.
 - The hand-off set holds the sensor's views and the spare-cell list under its checksums, and the integration
   notes list the reference cells of the GDS.
 - The block's placement channel work, clock-tree plan and route and ECO settings live in `flow/clutha_hle/`, and
@@ -47,25 +57,16 @@ What release 1.1 has so far, and which run gave each figure:
 
 Open:
 
-- Release 1.1's sign-off. Run 020's first ECO round left 5 misses (run 020's record, ECO stage):
-  - two router markers at channel 1's mouth, each against the M3 landing of a supply via stack. Nine of the ten
-    markers left by run 020's two routes stand on such landings, five on the row-end straps, which the power grid
-    runs up the whole core though they serve only the bank row. The branch `probe-row-end-straps` ends them above
-    their rows (IR drop 1.10% and 1.05% against 1.09% and 1.03%); its route was running at this landing and is
-    not yet in the flow;
-  - one setup endpoint at -3.2 ps, a window entry to the resolver whose launching branch carries three balance
-    buffers (80 ps);
-  - two clock pins at 321.4 and 320.5 ps against the 320 ps limit, the leaf buffers of one `clk` net that runs
-    over 100 um from the north band down two channel columns; run 019 had the same two. Repair leaves clock
-    nets alone, so they need the tree stage.
-- An ECO round takes up every wire and routes the whole block again (91 minutes in run 020). A probe that kept
-  the untouched wires and took up only the touched nets and those over changed cells routed to 7 markers after
-  19 passes, where run 013's kept wires had stood at 15,812, but took as long, since the router still visits the
-  whole die; no timing came from it.
-- One bank's registers on one sub-tree was not tried. The plan's clock aims stand: run 018 had `clk` skew 94.4 ps
-  against 60 ps and mean insertion 372.2 ps against about 300 ps.
-- The hand-off check has not run on a routed block.
+- An ECO round takes up every wire and routes the whole block again (46 to 50 minutes a round in run 021, 91 in
+  run 020). A probe that kept the untouched wires and took up only the touched nets and those over changed cells
+  routed to 7 markers after 19 passes, where run 013's kept wires had stood at 15,812, but took as long, since
+  the router still visits the whole die; no timing came from it (run 020's record).
+- One bank's registers on one sub-tree was not tried. The plan's clock aims stand: run 021 has `clk` skew 71.4 ps
+  against 60 ps and mean insertion 377.6 ps against about 300 ps (own clock report, extracted, SS).
 - The formal proof of the window's properties is undecided; the bounded run holds for 16 frames.
+- The ECO stage's clock repeaters are placed above their topmost load, so the long wire from the north band
+  stays ahead of them: run 021's round 1 cost two FF hold endpoints that round 2 repaired. The tree stage, not
+  the ECO stage, is the place for that split.
 - Figures that rest on the SRAMs' typical-only views or on the sensor's assumed TT and FF views are estimates.
 
 ## Releases
@@ -73,34 +74,37 @@ Open:
 | release | commit | sign-off run | what changed |
 | --- | --- | --- | --- |
 | 1.0 | `b196185` (tag `v1.0`) | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
-| 1.1 | not yet (release run 020 from `8985136`) | none: run 020 stopped after its first ECO round with 5 misses | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions |
+| 1.1 | `27d1c1a` (flow; the record and figures land after it) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
 
 ## Targets
 
+Every figure here is run 021's, the release run of release 1.1 (commit `27d1c1a`); run 018's are in its record.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained rate at 70% load | at least 0.95 lookups a cycle | 1.000 | sign-off bench, run 018 |
-| latency without contention | at most 13 cycles | 11 | sign-off bench `latency`, run 018 |
-| alarm to request stop | at most 4 cycles | 3 | sign-off bench `alarm`, run 018 |
-| size | about 48,000 cells | 48,965 logic cells, 53,982 synthesized cells, 62,121 placed cells with the tree, buffers and hold cells | sign-off size and placement, run 018 |
-| bench on the netlists | every run passes | 24 of 24 items, synthesized and final netlists | sign-off gatesim, run 018 |
-| setup at SS, TT, FF | met, with OCV | +12.6, +45.3, +56.4 ps | sign-off slack, run 018 |
-| hold at SS, TT, FF | met, with OCV | +15.9, +14.4, +3.9 ps | sign-off slack, run 018 |
-| port-register skew | within 5% of the period (47.15 ps) | 28.6 ps at SS, 20.6 ps at TT, 16.3 ps at FF | sign-off clocks, run 018 |
-| clock-pin slew | at most 60 ps | 27.47 ps at TT | sign-off clocks, run 018 |
-| slew | at most 320 ps | 289.2 ps at SS | sign-off electrical, run 018 |
-| clock insertion, skew | plan: about 300 ps, 60 ps, `axi_clk` within 20 ps of `clk` | `clk` mean 372.2 ps, skew 94.4 ps; `axi_clk` mean 363.9 ps, skew 7.5 ps | own clock report (extracted, SS), run 018 |
-| SLVT share | at most 32% of cells | 4.1% (2,571 of 62,121) | own floorplan check, run 018 |
-| static IR drop | at most 2% on each supply | `VDD` 1.11%, `VSS` 1.09%, `VDD_SENSOR` 0.49% | sign-off ir, run 018 |
-| utilization | 52% at the start | 52.0% at floorplan, 56.8% routed | sign-off placement, run 018 |
-| power at the workload | recorded | 160.40 mW | sign-off power, run 018 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants, run 018 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 018 |
-| DRC, LVS, antennas | clean | DRC and LVS pass, no router markers; the kit has no antenna rules | sign-off drc, lvs, routing, run 018 |
-| wire length | recorded | 648,829 um | sign-off routing, run 018 |
-| sensor configuration inputs (12) | met at SS and FF | setup slack 584.6 ps (SS), 735.4 ps (FF); hold slack 32.3 ps (SS, `configuration[4]`), 11.8 ps (FF, `configuration[6]`) | sign-off slack rows, run 018 (FF is an estimate: assumed sensor view) |
-| sensor code outputs (19) | met at SS and FF | setup slack 590.4 ps (SS), 741.9 ps (FF); hold slack 160.0 ps (SS), 73.9 ps (FF) | as above |
-| alarm to its capture flop | at most 300 ps | slack 215.1 ps (SS), 238.0 ps (TT), 252.8 ps (FF) | sign-off slack rows, run 018 |
+| sustained rate at 70% load | at least 0.95 lookups a cycle | 1.000 | sign-off bench, run 021 |
+| latency without contention | at most 13 cycles | 11 | sign-off bench `latency`, run 021 |
+| alarm to request stop | at most 4 cycles | 3 | sign-off bench `alarm`, run 021 |
+| size | about 48,000 cells | 48,965 logic cells, 53,982 synthesized cells, 63,279 placed cells with the tree, buffers, hold cells and 992 spares | sign-off size and placement, run 021 |
+| bench on the netlists | every run passes | 24 of 24 items, synthesized and final netlists | sign-off gatesim, run 021 |
+| setup at SS, TT, FF | met, with OCV | +17.5, +44.3, +56.0 ps | sign-off slack, run 021 |
+| hold at SS, TT, FF | met, with OCV | +17.2, +14.6, +8.9 ps | sign-off slack, run 021 |
+| port-register skew | within 5% of the period (47.15 ps) | 23.7 ps at SS, 17.8 ps at TT, 14.9 ps at FF | sign-off clocks, run 021 |
+| clock-pin slew | at most 60 ps | 42.37 ps at TT | sign-off clocks, run 021 |
+| slew | at most 320 ps | 302.6 ps at SS | sign-off electrical, run 021 |
+| clock insertion, skew | plan: about 300 ps, 60 ps, `axi_clk` within 20 ps of `clk` | `clk` mean 377.6 ps, skew 71.4 ps; `axi_clk` mean 367.0 ps, skew 9.1 ps | own clock report (extracted, SS), run 021 |
+| SLVT share | at most 32% of cells | 5.8% (3,668 of 63,279) | own floorplan check, run 021 |
+| static IR drop | at most 2% on each supply | `VDD` 1.11%, `VSS` 1.09%, `VDD_SENSOR` 0.49% | sign-off ir, run 021 |
+| utilization | 52% at the start | 52.0% at floorplan, 57.1% routed | sign-off placement, run 021 |
+| power at the workload | recorded | 160.65 mW | sign-off power, run 021 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants, run 021 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 021 |
+| DRC, LVS, antennas | clean | DRC and LVS pass, no router markers; the kit has no antenna rules | sign-off drc, lvs, routing, run 021 |
+| wire length | recorded | 667,892 um | sign-off routing, run 021 |
+| spare cells | plan: 1% to 2% of the standard-cell area | 992 cells, 123.2 um2 (1.2% of 10,288 um2) | own spare check and sign-off size, run 021 |
+| sensor configuration inputs (12) | met at SS and FF | setup slack 563.8 ps (SS), 727.1 ps (FF); hold slack 90.5 ps (SS), 35.6 ps (FF), both `configuration[8]` | sign-off timing tables (func), run 021 (FF is an estimate: assumed sensor view) |
+| sensor code outputs (19) | met at SS and FF | setup slack 605.2 ps (SS), 755.5 ps (FF); hold slack 122.9 ps (SS), 48.7 ps (FF) | as above |
+| alarm to its capture flop | at most 300 ps | slack 201.3 ps (SS), 226.2 ps (TT), 243.1 ps (FF) | sign-off slack rows, run 021 |
 
 Figures that rest on the SRAMs' typical-only timing views, or on the sensor's assumed TT and FF views, are
 estimates.
