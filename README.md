@@ -74,7 +74,7 @@ Open:
 | release | commit | sign-off run | what changed |
 | --- | --- | --- | --- |
 | 1.0 | `b196185` (tag `v1.0`) | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
-| 1.1 | `27d1c1a` (flow; the record and figures land after it) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
+| 1.1 | `27d1c1a` (flow), tag `v1.1` on `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
 
 ## Targets
 
