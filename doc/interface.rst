@@ -228,11 +228,20 @@ alarm's rise to the one at which ``req_ready`` falls). Lookups already accepted 
 results. Acceptance resumes once the alarm is low and the synchronized level has fallen, at the earliest four
 cycles after the alarm falls. Each alarm sets ``STATUS.alarm_seen`` and counts one in ``ALARM_COUNT``.
 
+``STATUS.alarm_seen`` is set on the rising edge of the synchronized alarm (``STATUS.alarm_level``). A write of
+``STATUS`` with bit 4 set clears it only while ``alarm_level`` is low, that is, when the write is performed on
+an edge at which the synchronized alarm is low. While the synchronized alarm is high, such a write leaves
+``alarm_seen`` set and answers OKAY. Since ``alarm_seen`` is set only on the alarm's rise, a clear during a long
+alarm would otherwise lose the event while the engine is still stopped (release 1.2). A set on the same edge as
+a clear wins, as before.
+
 AXI4-Lite
 ---------
 
 The slave takes one write and one read at a time. The write address and write data may come in either order
-or together. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Byte strobes select
+or together. With the core running, the core performs an access on the rising edge of ``clk`` one period
+before the edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` rises with its response. Addresses are byte
+addresses of 32-bit registers, and bits 1:0 are ignored. Byte strobes select
 the bytes that a write changes, and the rules on legal values apply to the value after the strobes.
 
 ==========  ========================================================================
@@ -253,9 +262,12 @@ address  register               access  reset                contents
 =======  =====================  ======  ===================  ==================================================
 0x000    ``ID``                 RO      0x484C4501           block identifier
 0x004    ``STATUS``             RW      0x00000006           0 ``ready``, 1 ``sweep_busy``, 2 ``hash_busy``,
-                                                             3 ``alarm_level``, 4 ``alarm_seen``; a write
-                                                             with bit 4 set clears ``alarm_seen``, other bits
-                                                             are read-only and ignored
+                                                             3 ``alarm_level``, 4 ``alarm_seen``,
+                                                             5 ``overflow_seen``; a write with bit 4 set
+                                                             clears ``alarm_seen`` while ``alarm_level`` is
+                                                             low (Droop alarm), a write with bit 5 set clears
+                                                             ``overflow_seen``, other bits are read-only and
+                                                             ignored
 0x008    ``PROBE_LIMIT``        RW      16                   4:0 probe limit, legal values 1 to 16
 0x00C    ``SENSOR_CONFIG``      RW      0                    11:0 drive of the sensor's configuration inputs
 0x010    ``SENSOR_CODE``        RO      none                 18:0 sensor code, captured every cycle
@@ -275,7 +287,14 @@ address  register               access  reset                contents
 
 ``STATUS.ready`` is set when the engine accepts lookups: the clear sweep and any expansion are done and the
 synchronized alarm is low. Counters are 32 bits wide, wrap, and are cleared only by a core reset. Result
-counters count when the result is transferred on the result port. Reading ``SEED_LO`` returns the value
+counters count when the result is transferred on the result port: the transfer is registered beside the
+port, and a counter counts on the edge after the one at which ``res_valid`` and ``res_ready`` are both high.
+
+``STATUS.overflow_seen`` (release 1.2) is set on the edge at which ``OVERFLOW_COUNT`` counts a result with
+status overflow, the edge after that result's transfer on the result port. A write of ``STATUS`` with bit 5 set
+clears it; a clear performed on the same edge as a set loses, so the bit stays set. A core reset clears it.
+Host software learns from this one bit that the probe limit is too short for the table's load, without reading
+and comparing ``OVERFLOW_COUNT``. Reading ``SEED_LO`` returns the value
 written to it, which takes effect with the next write of ``SEED_HI``. A write of ``SEED_HI`` that would make
 the seed zero answers SLVERR, and neither half nor the matrix changes.
 
