@@ -196,4 +196,5 @@ ci:
 
 include flow/backend.mk
 include flow/views.mk
+include flow/eco.mk
 include tb/bench.mk

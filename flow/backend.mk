@@ -138,10 +138,10 @@ scan-shift-test: $(BUILD_DIR)/6_final.v
 # the complete sign-off, then the project's own checks
 # signoff ends OPEN (exit 0) when every miss is listed in signoff/pending, and FAIL otherwise.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
-.PHONY: signoff own-checks own-checks-test
+.PHONY: signoff-base own-checks own-checks-test
 # The hand-off views are built first, from the same final files, and the own model and hand-off checks run with
 # the own checks.
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v views
+signoff-base: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v views
 	@mkdir -p $(BUILD_DIR)
 	@status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) > $(BUILD_DIR)/signoff.log 2>&1 \
 	  || status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(BUILD_DIR)/signoff.log | grep -v '^ ' ; \

@@ -1,0 +1,31 @@
+"""Compare the signal pins of two abstract LEFs: every pin present in both, with the same text."""
+
+import re
+import sys
+
+
+def pins(path):
+    text = open(path).read()
+    found = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        found[match.group(1)] = " ".join(match.group(2).split())
+    if not found:
+        sys.exit(f"lef_pins: FAIL, no pin read from {path}")
+    return found
+
+
+if len(sys.argv) != 3:
+    sys.exit("usage: lef_pins.py BASE_LEF CHANGED_LEF")
+base, changed = pins(sys.argv[1]), pins(sys.argv[2])
+missing = sorted(set(base) - set(changed))
+added = sorted(set(changed) - set(base))
+different = sorted(name for name in set(base) & set(changed) if base[name] != changed[name])
+for name in missing:
+    print(f"lef_pins: FAIL {name} is missing")
+for name in added:
+    print(f"lef_pins: FAIL {name} is new")
+for name in different:
+    print(f"lef_pins: FAIL {name} differs")
+if missing or added or different:
+    sys.exit(1)
+print(f"lef_pins: PASS, {len(base)} pins equal in {sys.argv[1]} and {sys.argv[2]}")
