@@ -197,4 +197,5 @@ ci:
 include flow/backend.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/spares_eco.mk
 include tb/bench.mk

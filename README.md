@@ -124,6 +124,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make place` (default) | `3_place.odb`: placed, repaired, scan chains stitched, timing reports at SS |
 | `make check-floorplan` | the floorplan and scan rules on the placed database |
 | `make check-spares` | the spare cells on the placed database against the placement stage's record; `make check-spares-test` shows a moved and a connected spare failing |
+| `make check-spares-eco` | the spare cells of the changed block in `build/eco` against the committed spare-cell patch and the base's placement record; `make check-spares-eco-test` shows a free spare on a live net, a used spare's pin on another net, a missing patch row, a wrong hand-off list and an unreadable patch failing |
 | `make ir` | static IR drop on the placed grid, with the macro powers that sign-off uses; `make ir-test` shows the grid of run 006 failing on the same placement |
 | `make sources` | `signoff/clutha_hle.sources.toml`, the bumps' feed points on their M9 straps |
 | `make sensor-lef` | `views/thermal_droop_monitor.lef` from its generator; `make sensor-lef-test` shows the generator refusing the run 006 view |
