@@ -1,6 +1,6 @@
 #!/bin/sh
 # four-state reset check: no control output of the engine is unknown after reset (Icarus)
-# usage: scripts/four_state.sh [--broken]
+# usage: [DESIGN_JSON=build/eco/design.json] scripts/four_state.sh [--broken]
 set -eu
 
 cd "$(dirname "$0")/.."
@@ -10,11 +10,15 @@ mkdir -p "$work/rtl"
 
 command -v iverilog >/dev/null 2>&1 || { echo "four_state: FAIL, iverilog is not installed"; exit 1; }
 
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_json=${DESIGN_JSON:-design.json}
+[ -f "$design_json" ] || { echo "four_state: FAIL, missing $design_json"; exit 1; }
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 sources=""
+slave_source=""
 for file in $rtl_files; do
-    case "$file" in
-        rtl/thermal_droop_monitor.v) continue ;;
+    case "$(basename "$file")" in
+        thermal_droop_monitor.v) continue ;;
+        axi_lite_slave.v) slave_source=$file ;;
     esac
     cp "$file" "$work/rtl/"
     sources="$sources $work/rtl/$(basename "$file")"
@@ -23,7 +27,7 @@ done
 # the bad input for the check itself: the write response valid flop loses its reset
 if [ "${1:-}" = "--broken" ]; then
     sed -i 's/bvalid_q <= 1.b0;/bvalid_q <= bvalid_q;/' "$work/rtl/axi_lite_slave.v"
-    cmp -s "$work/rtl/axi_lite_slave.v" rtl/axi_lite_slave.v && { echo "four_state: FAIL, the break did not apply"; exit 1; }
+    cmp -s "$work/rtl/axi_lite_slave.v" "$slave_source" && { echo "four_state: FAIL, the break did not apply"; exit 1; }
 fi
 
 iverilog -g2012 -o "$work/sim.vvp" -s four_state_tb \

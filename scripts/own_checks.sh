@@ -6,6 +6,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 build_dir=${BUILD_DIR:-build/clutha_hle}
+floorplan_database=${FLOORPLAN_DATABASE:-$build_dir/5_eco.odb}
 summary=$build_dir/own_checks.txt
 pending=signoff/pending
 openroad_cmd="openroad -no_init -no_splash -exit"
@@ -32,15 +33,21 @@ fi
 
 # floorplan rules, utilization and SLVT share
 # The routed database is read ahead of fill, which would count as placed area.
-if DATABASE=$build_dir/5_eco.odb $openroad_cmd scripts/check_floorplan.tcl > "$build_dir/own_floorplan.log" 2>&1; then
+if DATABASE=$floorplan_database $openroad_cmd scripts/check_floorplan.tcl > "$build_dir/own_floorplan.log" 2>&1; then
     record floorplan PASS "$(grep -E '^PASS vt_share' "$build_dir/own_floorplan.log")"
 else
     failed=$(grep -E '^FAIL' "$build_dir/own_floorplan.log" | awk '{ print $2 }' | paste -sd, -)
     record floorplan FAIL "rules ${failed:-none parsed, see own_floorplan.log}"
 fi
 
-# spare cells present, unmoved since placement, outputs open and inputs tied
-if DATABASE=$build_dir/6_final.odb $openroad_cmd scripts/check_spares.tcl > "$build_dir/own_spares.log" 2>&1; then
+# spare cells present, unmoved since placement, outputs open and inputs tied, or used as a spare-cell patch says
+spares_env=(DATABASE=$build_dir/6_final.odb)
+for name in SPARE_PATCH SPARE_PLAN SPARE_LIST; do
+    if [ -n "${!name:-}" ]; then
+        spares_env+=("$name=${!name}")
+    fi
+done
+if env "${spares_env[@]}" $openroad_cmd scripts/check_spares.tcl > "$build_dir/own_spares.log" 2>&1; then
     record spares PASS "$(grep -E '^check_spares: PASS' "$build_dir/own_spares.log" | sed 's/^check_spares: PASS, //')"
 else
     record spares FAIL "$(grep -E '^check_spares: FAIL' "$build_dir/own_spares.log" | tail -1)"
