@@ -75,3 +75,39 @@ R12   medium    One malformed lookup completes before the       A malformed entr
                 macro, and pushes every later uncontended       so it resolves in order and uses the bypass.
                 lookup to 14 cycles.
 ====  ========  ==============================================  ==============================================  ==========================
+
+Release 1.2
+-----------
+
+The plan of release 1.2's metal-only change was reviewed once before the work began, against the project as of
+release 1.1 and the sign-off command's ``frozen``, ``equiv`` and ECO notes.
+
+====  ========  ==============================================  ==============================================  ==========================
+id    severity  failing case                                    fix                                             covered by
+====  ========  ==============================================  ==============================================  ==========================
+E1    high      The rebuilt base differs from run 021 after     No flow setting changes ahead of the patch.     ``make base-fingerprint``
+                the ECO stage, the flow is then changed ahead   A committed fingerprint of run 021's final      and its test, the stage
+                of the patch, and 1.2 sits on base layers that  database (instance, master, place,              digests, run 022's
+                no 1.1 mask set holds while ``frozen`` still    orientation, shapes per layer) and digests of   stage-by-stage
+                passes, since it compares only with its own     its stage databases, compared stage by stage    comparison
+                start.                                          with every rebuild; a base that differs is
+                                                                stated plainly.
+E2    high      The patch is developed on one base build and    The base is built once for development, and     run 022 (development),
+                the release run builds another from empty: two  the release run is started first and on its    the release run of 1.2
+                base builds and a sign-off take over nine       own, on an empty folder.                        (not yet run)
+                hours.
+E3    medium    ``OVERFLOW_COUNT`` counts from the registered   ``overflow_seen`` is set on the edge at which   ``registers``, on the RTL
+                transfer, one edge after the port transfer. A   ``OVERFLOW_COUNT`` counts, a clear on that      and on the changed final
+                spec that sets ``overflow_seen`` at the         edge loses, and the bench's own checker judges  netlist (gatesim)
+                transfer edge disagrees with RTL built beside   the edge.
+                the counter.
+E4    medium    A spare list written from the final database    The patch is a committed source file (spare,    ``make
+                and checked against that database lists a       pin, net), and the spare check reads the        check-spares-eco-test``
+                free spare wired to a live net as used, and     database against it and the placement record.
+                ``equiv`` does not see a spare whose output
+                stays open.
+E5    medium    A ``signoff run`` of the base in the 1.2        The checkout keeps release 1.1's RTL, bench     run 022's figures from
+                checkout reads the 1.2 RTL and bench, so the    and configuration as they were and carries the  the flow's reports;
+                base fails ``rtl`` and ``gatesim`` for no       change as a patch, so ``make signoff-base``     ``make signoff-base``
+                fault of 1.1.                                   signs the base off against 1.1's own sources.
+====  ========  ==============================================  ==============================================  ==========================

@@ -438,3 +438,78 @@ misses of that pass (setup on the window paths, hold, slew, skew) are layout wor
 setup (the input index broadcast to the entry locators, and entry completion into the resolver) are to be
 closed in the flow: placement, the tree and repair. From here an RTL change needs a reason from a sign-off
 report, a review finding or a failing test, named in its commit.
+
+The freeze is lifted once, for release 1.2's change to ``STATUS`` (interface specification, Register map and
+Droop alarm). A clear of ``alarm_seen`` during a long alarm lost the event while the engine was still stopped,
+and host software could learn of an overflow only by reading and comparing ``OVERFLOW_COUNT``. The change is
+made in metal on release 1.1's spare cells, so ``rtl/`` stays as frozen and the change is carried as a source
+patch (Release 1.2 metal-only change).
+
+Release 1.2 metal-only change
+-----------------------------
+
+Release 1.1's final database is the database of record, and release 1.2 changes only its metal and vias. The
+checkout keeps the frozen design as it was: ``rtl/``, ``tb/``, ``model/``, ``design.json`` and the flow up to
+the final stage build release 1.1 in ``build/clutha_hle`` exactly as committed. The change is held in
+``eco/release_1_2/`` as two source files:
+
+==========================  ==========================================================================
+file                        contents
+==========================  ==========================================================================
+``source.patch``            the RTL, bench and model changes, applied by make to a copy in
+                            ``build/eco/source``; ``build/eco/design.json`` names the copy's files
+``patch.csv``               each pin of each spare used and the net it joins, and each base-cell pin that
+                            moves to a new net
+``base_fingerprint.txt.gz`` every instance of run 021's final database with master, place, orientation
+                            and status, and each layer's shape count and digest
+``base_stages.txt``         digests of run 021's placement, tree, global-route, route, ECO and final
+                            databases
+==========================  ==========================================================================
+
+``make signoff`` builds the base with release 1.1's flow, compares it with the fingerprint, synthesizes the
+changed RTL (``build/eco/1_synth.v``, the netlist that equivalence reads), applies ``patch.csv`` to the base's
+final database and routes the nets it touches (``make patch``), then signs the changed block off with its own
+configuration (``signoff/clutha_hle_eco.toml``, the same limits with a ``[frozen]`` table against the base).
+
+The changed logic is small, so it is built by hand from the netlists rather than copied from the new
+synthesis. Comparing the two synthesized netlists register by register (``scripts/eco_cones.py``) finds one new
+register (``overflow_seen_q``) and one register whose cone reads it (``read_data_q[5]``). Three bank registers
+also read a different set of inputs, which is ABC's restructuring of logic that the change does not reach. In
+the base netlist the ``alarm_seen`` clear is the AND3 ``_87874_`` (write of ``STATUS`` with strobe 0 and bit 4),
+the ``STATUS`` address decode is ``_37693_`` (inverted), the accepted write is ``_47887_``, and ``read_data_q[5]``
+takes an AO32 whose A3 input carries the inverted read value. Ten spares of cluster ``north3``, which stands
+next to these gates, do the rest:
+
+==================  ===============================  ======================================================
+function            spares                           connection
+==================  ===============================  ======================================================
+alarm clear         AO22x1                           the AND3's output and the buffered inverted
+                                                     synchronized alarm, into the OA21 of ``alarm_seen``
+overflow clear      NOR2x1, NAND2x1, NOR2x1          strobe 0 and bit 5, the accepted write and the
+                                                     ``STATUS`` decode
+next state          NOR2xp33 x2, AOI22xp5 x2         set (transfer and status bit 2) over clear, held
+                                                     value, synchronous core reset
+register            SDFHx1                           on its ``clk`` leaf as placed, outside the chains
+read value          AO22x1                           the AO32's A3 term gated by the decode and the
+                                                     register's inverted output
+==================  ===============================  ======================================================
+
+The spare flop has only an inverted output, like every register of the block, and keeps its clock leaf
+(``clknet_leaf_156_clk_regs``, the leaf of ``alarm_seen_q``). Its scan enable and scan input stay on their tie
+net, so ``overflow_seen`` is outside the 16 chains. Scan then cannot set or observe the register, and the
+stuck-at faults of the register and its seven gates are covered by the functional bench only. The AOI22 gates
+take each product's two inputs from one net, since the clusters hold no tie-high cell.
+
+A net whose pins change is routed again whole. The router moves neighbours and clock trunks when it routes
+among routed nets, so every other signal and clock net is made special for the routing, with its shapes as
+special wires, and gets its own wire back afterwards. The router crashes writing pin access on a database that
+has been routed before, so the routing runs in a session that reads the patched design from DEF, and the new
+wires are copied back into the patched database. The held nets thus keep the base database's own encoding of
+their wires, which extraction follows as well as the shapes.
+
+The changed paths must meet the ECO stage's margins (setup 25 ps, hold 10 ps) at SS, TT and FF. The change's
+reports read the SPEF ahead of the SDC. The SDC's port budgets take the register nearest the mean clock arrival
+as their reference when they are read, and release 1.1's final report read them before the parasitics, which
+moved every ``clk`` port path by 9.8 ps against sign-off at FF (FF hold +2.2 ps against sign-off's +8.9 ps on
+run 021). Sign-off's method is the SPEF first, and the change's reports follow it. Release 1.1's final report
+keeps its order, since it belongs to the frozen flow.

@@ -6,7 +6,7 @@ ECO_DIR ?= build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_SOURCE_PATCH := eco/$(ECO)/source.patch
 ECO_SPARE_PATCH := eco/$(ECO)/patch.csv
-ECO_COPIED := rtl tb model sim tests design.json
+ECO_COPIED := Makefile rtl tb model sim tests views flow scripts constraints design.json
 ECO_ROUTE_THREADS := 8
 ECO_SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
 ECO_RELEASE_DIR := build/signoff/$(DESIGN)_eco_release
@@ -16,6 +16,9 @@ ECO_BASE_DIR ?= $(BUILD_DIR)
 # The views and their checks hash the final files and never call the stages that made them, so a make with
 # ECO_DIR as its build folder turns the changed block into views without touching the base.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) SPARES_COLUMNS=$(ECO_SPARE_COLUMNS)
+
+# A make whose build folder is ECO_DIR (ECO_MAKE) uses only the view rules, which would otherwise meet these.
+ifneq ($(abspath $(ECO_DIR)),$(abspath $(BUILD_DIR)))
 
 define eco_stage
 	@echo "make: $(1)"
@@ -28,8 +31,8 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
-.PHONY: patch-sources patch-synth patch patch-views patch-views-test patch-layers patch-checks patch-signoff patch-release base-fingerprint \
-  base-fingerprint-test signoff
+.PHONY: patch-sources patch-status-test patch-synth patch patch-views patch-views-test patch-layers patch-checks patch-signoff patch-release base-fingerprint \
+  base-fingerprint-test base-stages signoff
 
 # the changed sources: a copy of the frozen design's with the source patch applied
 $(ECO_DIR)/source.stamp: $(ECO_SOURCE_PATCH) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f) FORCE
@@ -43,6 +46,10 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.stamp
 	@echo "eco: sources of $(ECO) in $(ECO_SOURCE)"
 
 patch-sources: $(ECO_DIR)/design.json
+
+# the changed bench against four broken copies of the changed RTL, run in the copy (tb/bench.mk, status-test)
+patch-status-test: $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory -C $(ECO_SOURCE) status-test BUILD_DIR=$(abspath $(ECO_DIR))/bench PYTHON_EXE=$(PYTHON_EXE)
 
 # synthesis of the changed RTL, for equivalence and for finding the changed logic; it builds no layout
 $(ECO_DIR)/1_synth.stamp: $(ECO_DIR)/design.json flow/synthesis.tcl $(SENSOR_VIEWS) FORCE
@@ -111,22 +118,36 @@ patch-views-test: $(ECO_DIR)/views/$(DESIGN).lef
 	@echo "patch-views-test: the moved pin fails as it must"
 
 # the layers that changed, the shapes of every held net, and the base against its committed fingerprint
-ECO_FINGERPRINT := eco/$(ECO)/base_fingerprint.txt
+ECO_FINGERPRINT := eco/$(ECO)/base_fingerprint.txt.gz
 FINGERPRINT = openroad -python -no_init -no_splash -exit scripts/layout_fingerprint.py
 patch-layers: $(ECO_DIR)/6_final.odb
 	@$(FINGERPRINT) shapes $(ECO_BASE_DIR)/6_final.odb $(ECO_DIR)/6_final.odb 2>&1 | grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^license' \
 	  | tee $(ECO_DIR)/layers.txt
-	@$(PYTHON_EXE) -c 'import sys; nets = open(sys.argv[1]).readline().split(":")[1].split(); touched = open(sys.argv[2]).read().split(); \
+	@$(PYTHON_EXE) -c 'import sys; nets = open(sys.argv[1]).readline().split(":", 2)[2].split(); touched = open(sys.argv[2]).read().split(); \
 	  extra = sorted(set(nets) - set(touched)); print("patch-layers:", "PASS, only touched nets changed" if not extra else "FAIL, untouched nets changed: " + " ".join(extra)); \
 	  sys.exit(1 if extra else 0)' $(ECO_DIR)/layers.txt $(ECO_DIR)/7_eco_touched.txt
 
 base-fingerprint: $(ECO_BASE_DIR)/6_final.odb
-	@$(FINGERPRINT) compare $(ECO_BASE_DIR)/6_final.odb $(ECO_FINGERPRINT) 2>&1 | grep -E '^layout_fingerprint'
+	@$(FINGERPRINT) compare $(ECO_BASE_DIR)/6_final.odb $(ECO_FINGERPRINT) 2>&1 | grep -E '^layout_fingerprint'; \
+	  exit $${PIPESTATUS[0]}
+
+# each stage database of the base against run 021's digest, so that a rebuild that differs names its first stage
+ECO_STAGE_DIGESTS := eco/$(ECO)/base_stages.txt
+BASE_STAGES := 3_place 4_cts 5_1_grt 5_route 5_eco 6_final
+base-stages: $(ECO_BASE_DIR)/6_final.odb
+	@mkdir -p $(ECO_DIR)
+	@$(FINGERPRINT) digest $(BASE_STAGES:%=$(ECO_BASE_DIR)/%.odb) 2>&1 | grep -E '^[0-9a-f]{64} ' > $(ECO_DIR)/base_stages.txt
+	@[ $$(grep -c . $(ECO_DIR)/base_stages.txt) -eq $(words $(BASE_STAGES)) ] \
+	  || { echo "base-stages: FAIL, not every stage database could be read"; exit 1; }
+	@awk 'NR == FNR { if ($$0 !~ /^#/) { n = split($$2, part, "/"); digest[part[n]] = $$1 }; next } \
+	  { n = split($$2, part, "/"); stage = part[n]; same = ($$1 == digest[stage]); bad += !same; \
+	    print "base-stages:", stage, (same ? "equal to run 021" : "differs from run 021") } \
+	  END { exit bad > 0 }' $(ECO_STAGE_DIGESTS) $(ECO_DIR)/base_stages.txt
 
 # the committed fingerprint with one instance moved by a site must fail
 base-fingerprint-test: $(ECO_BASE_DIR)/6_final.odb
 	@mkdir -p $(ECO_DIR)
-	@awk '/^inst / && !done { $$4 = $$4 + 54; done = 1 } { print }' $(ECO_FINGERPRINT) > $(ECO_DIR)/moved_fingerprint.txt
+	@zcat $(ECO_FINGERPRINT) | awk '/^inst / && !done { $$4 = $$4 + 54; done = 1 } { print }' > $(ECO_DIR)/moved_fingerprint.txt
 	@if $(FINGERPRINT) compare $(ECO_BASE_DIR)/6_final.odb $(ECO_DIR)/moved_fingerprint.txt > $(ECO_DIR)/moved_fingerprint.log 2>&1; then \
 	  echo "base-fingerprint-test: the comparison passed a moved instance"; exit 1; fi
 	@grep -q '^layout_fingerprint: first instance difference at line 1' $(ECO_DIR)/moved_fingerprint.log \
@@ -160,7 +181,10 @@ patch-release: patch-views
 # the changed block with the own checks, and the release bars. A base that differs from the fingerprint is
 # reported and the run goes on, so that the record can say where it differs.
 signoff: $(ECO_BASE_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory base-stages || echo "signoff: a stage of the base differs from run 021's"
 	@$(MAKE) --no-print-directory base-fingerprint || echo "signoff: the base differs from $(ECO_FINGERPRINT)"
 	@$(MAKE) --no-print-directory patch
 	@$(MAKE) --no-print-directory patch-signoff
 	@$(MAKE) --no-print-directory patch-release
+
+endif

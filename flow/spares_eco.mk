@@ -3,7 +3,7 @@ ECO_DIR ?= build/eco
 ECO_SPARE_PATCH ?= eco/release_1_2/patch.csv
 SPARES_ECO_DATABASE ?= $(ECO_DIR)/6_final.odb
 SPARES_ECO_LIST ?= $(ECO_DIR)/6_final_spares.csv
-SPARES_ECO_PLAN ?= $(BUILD_DIR)/3_place_spares.csv
+SPARES_ECO_PLAN ?= $(ECO_BASE_DIR)/3_place_spares.csv
 SPARES_ECO_TEST_DIR ?= $(ECO_DIR)/spares_test
 CHECK_SPARES_ECO = SPARE_PATCH=$(ECO_SPARE_PATCH) SPARE_PLAN=$(SPARES_ECO_PLAN) SPARE_LIST=$(SPARES_ECO_LIST) \
   $(OPENROAD) scripts/check_spares.tcl

@@ -1,7 +1,7 @@
 include = ["signoff/clutha_hle.limits.toml", "signoff/clutha_hle.sources.toml", "signoff/clutha_hle.block.toml"]
 name = "clutha_hle"
 # the frozen design's sources with release 1.2's source patch applied (make eco-sources)
-design = "build/eco/design.json"
+design = "$build/design.json"
 
 [vars]
 build = "build/eco"
@@ -21,17 +21,22 @@ reason = "release 1.2 is a metal-only change on release 1.1's final database"
 
 # the change's own targets: no cell added, removed, resized or moved
 [[goal]]
-figure = "frozen_cells_added"
+figure = "cells_added"
 max = 0
 
 [[goal]]
-figure = "frozen_cells_removed"
+figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "frozen_cells_resized"
+figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "frozen_cells_moved"
+figure = "cells_moved"
 max = 0
+
+# the 24 nets that the spare-cell patch touches, and no other
+[[goal]]
+figure = "nets_rerouted"
+max = 24

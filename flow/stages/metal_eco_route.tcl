@@ -61,9 +61,11 @@ foreach net [$block getNets] {
 puts "metal_eco_route: [llength $held] nets held with $held_shapes shapes"
 
 # route the touched nets
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-M4 $lower_layer_adjustment
-set_global_routing_layer_adjustment M5-$max_routing_layer $upper_layer_adjustment
+# The touched nets stay on M2 to M4, so that the change leaves the masks of M5 and above and of V4 and above
+# as release 1.1 has them.
+set eco_top_layer M4
+set_routing_layers -signal $min_routing_layer-$eco_top_layer
+set_global_routing_layer_adjustment $min_routing_layer-$eco_top_layer $lower_layer_adjustment
 global_route -congestion_report_file $build_dir/7_eco_congestion.rpt
 detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 set drc_count [detailed_route_num_drvs]

@@ -14,7 +14,7 @@ frozen at commit `258fe46` (doc/plan.rst, RTL freeze).
 
 ## Status
 
-Release 1.0 was signed off at `clutha_hle` by run 018 (commit `b196185`, tag `v1.0`). Release 1.1's release
+Release 1.0 was signed off at `clutha_hle` by run 018 (commit `b196185`). Release 1.1's release
 run is run 021: `make signoff THREADS=8` from a clean
 clone of commit `27d1c1a`, with `build/` a link to an empty folder on a machine whose cache folder was empty
 (record `runs/021_release_run.rst`). **Release 1.1 is signed off at `clutha_hle` by run 021:** the complete
@@ -73,8 +73,8 @@ Open:
 
 | release | commit | sign-off run | what changed |
 | --- | --- | --- | --- |
-| 1.0 | `b196185` (tag `v1.0`) | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
-| 1.1 | `27d1c1a` (flow), tag `v1.1` on `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
+| 1.0 | `b196185` | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
+| 1.1 | `27d1c1a` (flow), `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
 
 ## Targets
 
@@ -133,7 +133,14 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make eco` | `5_eco.odb`, which the final stage reads: design rules, setup and hold repaired on the extracted route, then every signal net routed again from the new global route, in rounds (`ECO_ROUNDS`, default two) |
 | `make eco-test` | the ECO stage on a build folder without a routed database and on a broken one, both of which must fail |
 | `make clock-report` | insertion delay and skew of each clock tree |
-| `make signoff` | the hand-off views, the complete `signoff run` on the build folder, then the project's own checks (`scripts/own_checks.sh`), the model check and the hand-off check |
+| `make signoff` | release 1.2 from a clean checkout: release 1.1's base, its fingerprint, the change, the complete `signoff run` of the changed block with the own checks, the model check, the hand-off check and the layer count, then `signoff run --release` |
+| `make signoff-base` | release 1.1's sign-off of `build/clutha_hle`: the hand-off views, the complete `signoff run` with `signoff/clutha_hle.toml`, the own checks, the model check and the hand-off check |
+| `make patch-sources`, `make patch-synth` | `build/eco/source`, a copy of the frozen sources with `eco/release_1_2/source.patch` applied, `build/eco/design.json` naming it, and its synthesis `build/eco/1_synth.v` |
+| `make patch` | `build/eco/6_final.odb`: `eco/release_1_2/patch.csv` applied to release 1.1's final database, the touched nets routed on M2 to M4 with every other wire held, the new wires spliced back, the final files and the changed paths' timing at SS, TT and FF (`ECO_BASE_DIR` names another finished base) |
+| `make patch-views`, `make patch-views-test` | the changed block's hand-off views and its abstract's pins against release 1.1's; the test shows a moved pin failing |
+| `make patch-layers` | the shapes added and removed on each layer, and a failure if any net outside the patch changed |
+| `make patch-checks`, `make patch-signoff`, `make patch-release` | the own checks, the complete sign-off with `signoff/clutha_hle_eco.toml` and the release bars, on the changed block |
+| `make base-fingerprint`, `make base-fingerprint-test` | the base's final database against the committed fingerprint of run 021's; the test shows a moved instance failing |
 | `make picture-final` | `runs/clutha_hle_final.png`, the routed block |
 | `make scan-shift` | a flush of a known pattern through every scan chain of the final netlist |
 | `make views` | the hand-off views in `build/clutha_hle/views/`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, resolved SDCs for each mode and corner, the sensor's views and the spare-cell list, under one checksums file |
@@ -141,6 +148,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make model-check` | each timing model against the block on its netlist and SPEF (`make model-check-test` shows a model of the wrong corner failing) |
 | `make model-tables` | the clock and port tables of `doc/integration.rst`, read from the timing models |
 | `make properties` | every bench test and the stress run on the RTL with the window's properties bound in as assertions (Verilator); `make properties-test` shows each assertion firing on a broken copy |
+| `make patch-status-test` | in the changed copy, four broken copies of release 1.2's `STATUS` bits (a bit 4 clear during the alarm, a bit 5 clear that wins over the set on its edge, a set one edge early and none), each of which must fail the bench run that tests it |
 | `make formal` | the window's properties in SymbiYosys: bounded run, reach, and a broken copy; `make formal-prove` the unbounded attempt (undecided, see `runs/mutants.rst`) |
 | `make ci` | the test command (below) |
 
