@@ -175,7 +175,7 @@ four-state-test:
 CI_TIMES := $(BUILD_DIR)/ci_times.txt
 # The flow parts take 8 of the 15 cores, and the sign-off items run beside them on the rest.
 CI_THREADS := 8
-CI_FLOW := four-state four-state-test properties properties-test synth floorplan place early check-floorplan check-floorplan-test check-spares check-spares-test
+CI_FLOW := four-state four-state-test properties properties-test patch-status-test synth floorplan place early check-floorplan check-floorplan-test check-spares check-spares-test
 ci:
 	@mkdir -p $(BUILD_DIR)
 	@: > $(CI_TIMES)

@@ -156,6 +156,32 @@ hand-off set lists each spare with its cell, place, orientation and tie nets (``
 metal-only change takes a spare off its tie net and wires its pins to the logic, and the top's sign-off then
 times it as any other cell.
 
+Release 1.2
+-----------
+
+Release 1.2 changes only metal and vias of release 1.1's block. Ten spares of cluster ``north3`` and two
+base-cell inputs are wired to make the guarded ``alarm_seen`` clear and the new ``overflow_seen`` bit (the plan,
+Release 1.2 metal-only change). Every cell, its place and orientation, the fill, the pins and the outline are
+release 1.1's, and so are the clock tree and the scan chains. The 24 nets whose pins change are routed again on
+M2 to M4, and every other net keeps its wires and vias exactly. The masks that change are those of M2, M3, M4,
+V1, V2 and V3:
+
+=====  =============  ===============
+layer  shapes added   shapes removed
+=====  =============  ===============
+M2     182            93
+M3     239            70
+M4     84             10
+V1     65             55
+V2     286            107
+V3     166            17
+=====  =============  ===============
+
+These are run 022's counts (``make patch-layers``), on run 021's final database. The masks of M1, M5 to M9, V4
+to V8 and every base layer are release 1.1's. The abstract's 274 pins equal release 1.1's abstract, pin for pin
+(``make patch-views``). In the hand-off list ``clutha_hle_spares.csv`` gains a column ``drives``, which names the
+net on the output of each used spare. The register ``overflow_seen`` is a spare flop outside every scan chain.
+
 Supplies
 --------
 

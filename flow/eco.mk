@@ -8,6 +8,7 @@ ECO_SOURCE_PATCH := eco/$(ECO)/source.patch
 ECO_SPARE_PATCH := eco/$(ECO)/patch.csv
 ECO_COPIED := Makefile rtl tb model sim tests views flow scripts constraints design.json
 ECO_ROUTE_THREADS := 8
+ECO_PYTHON := openroad -python -no_init -no_splash -exit
 ECO_SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
 ECO_RELEASE_DIR := build/signoff/$(DESIGN)_eco_release
 ECO_SPARE_COLUMNS := instance,cell,x_um,y_um,orientation,tie_nets,drives
@@ -64,7 +65,7 @@ patch-synth: $(ECO_DIR)/1_synth.v
 
 # the spare-cell patch on release 1.1's final database, routing only the nets it touches
 $(ECO_DIR)/7_eco.stamp: $(ECO_BASE_DIR)/6_final.odb $(ECO_DIR)/1_synth.v $(ECO_SPARE_PATCH) scripts/eco_spare_list.py flow/stages/metal_eco.tcl \
-    flow/stages/metal_eco_route.tcl flow/stages/metal_eco_splice.py \
+    flow/stages/metal_eco_route.tcl flow/stages/metal_eco_corners.py flow/stages/metal_eco_splice.py \
     flow/stages/metal_eco_final.tcl flow/stages/eco_report.tcl flow/clutha_hle/eco.tcl $(PLATFORM_FILES) \
     constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc FORCE
 	$(call eco_stamp,$(shell openroad -version) THREADS=$(ECO_ROUTE_THREADS))
@@ -72,9 +73,21 @@ $(ECO_DIR)/7_eco.stamp: $(ECO_BASE_DIR)/6_final.odb $(ECO_DIR)/1_synth.v $(ECO_S
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_eco.stamp
 	$(call eco_stage,7_eco,BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE_DIR) PATCH_FILE=$(ECO_SPARE_PATCH) \
 	  $(OPENROAD) flow/stages/metal_eco.tcl)
+	@rm -f $(ECO_DIR)/7_eco_keepouts.txt
 	$(call eco_stage,7_eco_route,BUILD_DIR=$(ECO_DIR) THREADS=$(ECO_ROUTE_THREADS) \
 	  $(OPENROAD) flow/stages/metal_eco_route.tcl)
-	$(call eco_stage,7_eco_splice,BUILD_DIR=$(ECO_DIR) openroad -python -no_init -no_splash -exit flow/stages/metal_eco_splice.py)
+	@for attempt in 1 2 3; do \
+	  BUILD_DIR=$(ECO_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_PYTHON) flow/stages/metal_eco_corners.py \
+	    > $(ECO_DIR)/7_eco_corners_$$attempt.log 2>&1 || { tail -5 $(ECO_DIR)/7_eco_corners_$$attempt.log; exit 1; }; \
+	  grep -E '^metal_eco_corners: [0-9]+ corner' $(ECO_DIR)/7_eco_corners_$$attempt.log; \
+	  grep -q -E '^metal_eco_corners: 0 corner' $(ECO_DIR)/7_eco_corners_$$attempt.log && break; \
+	  [ $$attempt -lt 3 ] || { echo "make: corner spacing misses remain after three routings"; exit 1; }; \
+	  echo "make: 7_eco_route again, with keep-outs"; \
+	  BUILD_DIR=$(ECO_DIR) THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) flow/stages/metal_eco_route.tcl \
+	    > $(ECO_DIR)/7_eco_route_$$attempt.log 2>&1 || { tail -20 $(ECO_DIR)/7_eco_route_$$attempt.log; exit 1; }; \
+	  grep -E '^metal_eco_route' $(ECO_DIR)/7_eco_route_$$attempt.log; \
+	done
+	$(call eco_stage,7_eco_splice,BUILD_DIR=$(ECO_DIR) $(ECO_PYTHON) flow/stages/metal_eco_splice.py)
 	$(call eco_stage,7_eco_final,BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/stages/metal_eco_final.tcl)
 	@cp $(ECO_BASE_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
 	@$(PYTHON_EXE) scripts/eco_spare_list.py $(ECO_BASE_DIR)/6_final_spares.csv $(ECO_SPARE_PATCH) > $(ECO_DIR)/6_final_spares.csv
@@ -103,14 +116,14 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(STREAM_LEFS) $(STREAM_GDS)
 # hand-off views of the changed block, and the abstract's pins against release 1.1's
 patch-views: $(ECO_DIR)/6_final.gds
 	@$(ECO_MAKE) views
-	@mkdir -p $(ECO_DIR)/base_abstract && ln -sfn $(abspath $(ECO_BASE_DIR))/6_final.odb $(ECO_DIR)/base_abstract/6_final.odb
+	@mkdir -p $(ECO_DIR)/base_abstract/views && ln -sfn $(abspath $(ECO_BASE_DIR))/6_final.odb $(ECO_DIR)/base_abstract/6_final.odb
 	$(call eco_stage,base_abstract,BUILD_DIR=$(ECO_DIR)/base_abstract $(OPENROAD) flow/stages/abstract.tcl)
 	@$(PYTHON_EXE) scripts/lef_pins.py $(ECO_DIR)/base_abstract/views/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef \
 	  | tee $(ECO_DIR)/lef_pins.txt
 
 # a pin moved in a copy of the changed abstract must fail
 patch-views-test: $(ECO_DIR)/views/$(DESIGN).lef
-	@awk '/^ *PIN / && !done { pin = 1 } pin && /RECT/ && !done { sub(/RECT [0-9.]+/, "RECT 0.001"); done = 1 } { print }' \
+	@awk '/^ *PIN / && !done { pin = 1 } pin && /^ *RECT / && !done { sub(/RECT +[0-9.]+/, "RECT 0.001"); done = 1 } { print }' \
 	  $(ECO_DIR)/views/$(DESIGN).lef > $(ECO_DIR)/moved_pin.lef
 	@if $(PYTHON_EXE) scripts/lef_pins.py $(ECO_DIR)/base_abstract/views/$(DESIGN).lef $(ECO_DIR)/moved_pin.lef \
 	  > $(ECO_DIR)/moved_pin.log 2>&1; then echo "patch-views-test: the comparison passed a moved pin"; exit 1; fi

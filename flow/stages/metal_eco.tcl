@@ -18,6 +18,18 @@ set dbu [$block getDbUnitsPerMicron]
 # patch
 # Each row joins one pin of a spare, or of a base cell whose input moves to the new logic, to a net. The nets
 # that lose or gain a pin are the only ones routed again.
+# A net that a spare's output drives in the patch is new. Every other net must already be in the base, so that
+# a base whose net names differ from the patch's stops here rather than gaining a floating net.
+set stream [open $patch_file]
+set new_nets {}
+while {[gets $stream line] >= 0} {
+  set fields [split $line ,]
+  if {[string match spare_* [lindex $fields 0]] && [lindex $fields 2] in {Y QN H L}} {
+    lappend new_nets [lindex $fields 3]
+  }
+}
+close $stream
+
 set touched {}
 set rows 0
 set stream [open $patch_file]
@@ -46,9 +58,14 @@ while {[gets $stream line] >= 0} {
     error "metal_eco: $cell_name has no pin $pin_name"
   }
   set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" && $net_name ni $new_nets} {
+    error "metal_eco: net $net_name of the patch is not in the base"
+  } elseif {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
     $net setSigType SIGNAL
+  } elseif {$net_name in $new_nets && [llength [$net getITerms]] + [llength [$net getBTerms]] > 0
+            && [lsearch -exact $touched $net_name] < 0} {
+    error "metal_eco: net $net_name, which a spare drives in the patch, is already in the base"
   }
   set old_net [$iterm getNet]
   incr rows

@@ -60,6 +60,22 @@ foreach net [$block getNets] {
 }
 puts "metal_eco_route: [llength $held] nets held with $held_shapes shapes"
 
+# keep-outs at the held corners that an earlier routing came too close to (metal_eco_corners.py)
+set keepouts {}
+set keepout_file $build_dir/7_eco_keepouts.txt
+if {[file exists $keepout_file]} {
+  set stream [open $keepout_file]
+  while {[gets $stream line] >= 0} {
+    if {[llength $line] != 5} {
+      error "metal_eco_route: unreadable keep-out '$line'"
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2]
+  }
+  close $stream
+}
+puts "metal_eco_route: [llength $keepouts] corner keep-outs"
+
 # route the touched nets
 # The touched nets stay on M2 to M4, so that the change leaves the masks of M5 and above and of V4 and above
 # as release 1.1 has them.
@@ -69,6 +85,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$eco_top_layer $lower_lay
 global_route -congestion_report_file $build_dir/7_eco_congestion.rpt
 detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 set drc_count [detailed_route_num_drvs]
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # give the held nets their own wires back
 foreach entry $held {

@@ -1,0 +1,113 @@
+Run 022: release 1.2 developed on run 021's final database
+=========================================================
+
+Run 022 builds release 1.2's metal-only change (the plan, Release 1.2 metal-only change) on the final database
+of run 021, the release run of release 1.1, which this machine still held from the last session
+(``build_rel021`` under the cache folder). That database was built by release 1.1's flow and RTL from a clean
+clone of ``27d1c1a``, so it is release 1.1's base, and the change was developed on it alone. Beside it a second
+clean build of release 1.1 ran from a clone of ``7377e87`` on an empty folder (``build_base_dev``), to compare
+each stage with run 021 ahead of the release run. The layout steps ran from ``make patch``, ``make
+patch-views`` and ``make patch-signoff`` with ``ECO_DIR`` and ``ECO_BASE_DIR`` naming folders under the cache
+folder, at the committed thread counts.
+
+Run 021's fingerprint
+---------------------
+
+Run 021 recorded no checksum of its final database. Its fingerprint is now committed
+(``eco/release_1_2/base_fingerprint.txt.gz``, 184,931 instances with master, place, orientation and status, and
+the shape count and a digest of the shapes of each of 17 layers), with digests of its placement, tree,
+global-route, route, ECO and final databases (``eco/release_1_2/base_stages.txt``). ``make base-fingerprint``
+passes on run 021's database, and ``make base-fingerprint-test`` shows a copy of the fingerprint with one
+instance moved by 54 database units failing on the first instance line.
+
+The change
+----------
+
+Comparing release 1.1's synthesized netlist with the changed RTL's (``scripts/eco_cones.py``) gave one new
+register and one register whose cone reads it::
+
+    added u_registers.overflow_seen_q$_SDFFE_PN0P_: reads core_reset_n_q$_DFF_P_ u_axi.read_address_q[0]$_DFFE_PP_ ...
+    changed u_registers.read_data_q[5]$_SDFFCE_PN0P_: now reads u_registers.overflow_seen_q$_SDFFE_PN0P_; no longer
+    eco_cones: 1 added, 0 removed, 4 changed of 13331 registers
+
+The other three changed registers are ``queue_valid[5]`` of banks 3, 4 and 7, whose cones read a different set
+of inputs after ABC's restructuring. The change does not reach them, and equivalence of the final netlist with
+the changed RTL's synthesis (below) covers them. The ``alarm_seen`` change keeps that register's support (the
+synchronized alarm was already in its cone), so the comparison does not list it. It was found in the base
+netlist by tracing ``alarm_seen_q``'s D input to the AND3 of the bit 4 clear.
+
+``eco/release_1_2/patch.csv`` uses ten spares of cluster ``north3``, the cluster next to the register block's
+gates, and moves two base-cell inputs: 42 rows, 24 nets touched, four of them the cluster's tie nets.
+
+Routing the touched nets
+------------------------
+
+Three things failed on the way, and each changed the stage:
+
+- ``detailed_route`` on the patched ``.odb``, with the other nets held as special wires, ended in a crash while
+  it wrote pin access back (``Signal 11`` in ``odb::dbITerm::setAccessPoint`` from
+  ``drt::io::Writer::updateDbAccessPoints``). Read from DEF, the same design routed, so the routing session
+  reads the patched DEF.
+- The database written by that session extracted differently on the held nets: 492,776 resistor segments against
+  712,153 for run 021's database, and 863 nets with other total capacitance, because DEF gives each wire a fresh
+  encoding and extraction follows it. The touched nets' new wires are therefore copied back into the patched
+  ``.odb`` (``metal_eco_splice.py``), and the held nets keep run 021's own wire objects. Extraction of the
+  spliced database gives 712,381 segments, and the 860 or so nets whose capacitance moved all lie within 55 um of
+  the new wires.
+- The first route used M2 to M7 and added shapes on M5 and M6 (27 and 11) and vias on V4 and V5 (32 and 22).
+  Capped at M4, the touched nets route as well, and the masks of M5 and above and V4 and above stay release
+  1.1's.
+
+The routing session held 63,549 nets with 1,383,317 shapes. The router went 98, 30, 23, 21, 21, 1 and 0
+markers over its passes, 4.5 minutes at 8 threads; the patch, the splice and extraction took 13 s, 9 s and 2.3
+minutes. ``make patch-layers`` compares every net of the two databases:
+
+::
+
+    layout_fingerprint: 24 nets with changed wires: _03604_ _37690_ _37693_ _47887_ _47888_ alarm_clear_gated net12472 ...
+    patch-layers: PASS, only touched nets changed
+
+=====  =============  ===============
+layer  shapes added   shapes removed
+=====  =============  ===============
+M2     182            93
+M3     239            70
+M4     84             10
+V1     65             55
+V2     286            107
+V3     166            17
+=====  =============  ===============
+
+Timing of the changed paths
+---------------------------
+
+The change's reports read the SPEF ahead of the SDC (the plan, Release 1.2 metal-only change), and time every
+path through each touched net but the tie nets against the ECO stage's margins (setup 25 ps, hold 10 ps):
+
+======  =============================  =============================  ====================
+corner  worst setup of changed paths   worst hold of changed paths    block (setup / hold)
+======  =============================  =============================  ====================
+SS      +108.3 ps (``_47887_``)        +58.5 ps (``net12472``)        +17.2 / +17.1 ps
+TT      +373.1 ps (``_47887_``)        +36.7 ps (``net12472``)        +44.2 / +14.8 ps
+FF      +484.3 ps (``net12778``)       +20.7 ps (``overflow_clear``)  +55.9 / +8.6 ps
+======  =============================  =============================  ====================
+
+Shift mode gives the same hold figures. No repair was needed. The block's worst hold at FF is run 021's worst
+endpoint (``gen_bank[1]`` write data 41 into its tag macro) at 8.6 ps against 8.9 ps; that path is not changed,
+and where its 0.3 ps went (clock or data, through which changed coupling) was not examined.
+
+Sign-off of the changed block
+-----------------------------
+
+(filled in below from ``make patch-signoff``)
+
+The second clean build of release 1.1
+-------------------------------------
+
+(filled in below)
+
+Not done
+--------
+
+- This is not the release run. The release run builds the base from an empty folder in the 1.2 checkout, then
+  the change and its sign-off, and is started first and on its own in a session of its own.

@@ -161,8 +161,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 lock,design,bench,coverage,mutants`, the four-state reset check (`scripts/four_state.sh`, and once with a broken reset to
 see it fail), the window's three properties as assertions over every bench test on the RTL (`make properties`,
 and `make properties-test` on three broken copies), the flow through placement, `signoff run --early` on the
-placed database, the floorplan check with its broken-floorplan test, and the spare-cell check with its test. The sign-off items run beside the flow, and `build/clutha_hle/ci_times.txt` lists
-the time of each part.
+placed database, the floorplan check with its broken-floorplan test, and the spare-cell check with its test. For
+release 1.2 it also applies the source patch to a copy (`make patch-sources`), runs `signoff run
+signoff/clutha_hle_eco.toml --only lock,design,bench,coverage,mutants` on the changed sources, and shows the four
+broken copies of the changed `STATUS` bits failing (`make patch-status-test`). The sign-off items run beside the
+flow, and `build/clutha_hle/ci_times.txt` lists the time of each part.
 
 ## Documents
 
