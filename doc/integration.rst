@@ -169,12 +169,12 @@ V1, V2 and V3:
 =====  =============  ===============
 layer  shapes added   shapes removed
 =====  =============  ===============
-M2     182            93
-M3     239            70
+M2     180            94
+M3     231            70
 M4     84             10
-V1     65             55
-V2     286            107
-V3     166            17
+V1     69             59
+V2     278            107
+V3     162            17
 =====  =============  ===============
 
 These are run 022's counts (``make patch-layers``), on run 021's final database. The masks of M1, M5 to M9, V4

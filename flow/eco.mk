@@ -174,9 +174,11 @@ patch-checks: $(ECO_DIR)/6_final.odb
 	  SPARE_PATCH=$(ECO_SPARE_PATCH) SPARE_PLAN=$(ECO_BASE_DIR)/3_place_spares.csv SPARE_LIST=$(ECO_DIR)/6_final_spares.csv \
 	  scripts/own_checks.sh
 
-# the complete sign-off of the changed block, then the own checks, the model check and the hand-off check
+# the complete sign-off of the changed block, then the own checks, the model check and the hand-off check; the
+# run's figures go to runs/signoff.csv, against which the release bars compare (ECO_RECORD= leaves it)
+ECO_RECORD ?= --record
 patch-signoff: patch-views
-	@status=0; signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_DIR) -D base=$(ECO_BASE_DIR) --out $(ECO_SIGNOFF_DIR) \
+	@status=0; signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_DIR) -D base=$(ECO_BASE_DIR) $(ECO_RECORD) --out $(ECO_SIGNOFF_DIR) \
 	  > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(ECO_DIR)/signoff.log | grep -v '^ '; \
 	  own=0; $(MAKE) --no-print-directory patch-checks || own=$$?; \
 	  layers=0; $(MAKE) --no-print-directory patch-layers || layers=$$?; \

@@ -58,9 +58,27 @@ Three things failed on the way, and each changed the stage:
   Capped at M4, the touched nets route as well, and the masks of M5 and above and V4 and above stay release
   1.1's.
 
-The routing session held 63,549 nets with 1,383,317 shapes. The router went 98, 30, 23, 21, 21, 1 and 0
-markers over its passes, 4.5 minutes at 8 threads; the patch, the splice and extraction took 13 s, 9 s and 2.3
-minutes. ``make patch-layers`` compares every net of the two databases:
+- The first complete sign-off of the changed block (below) failed ``routing`` and ``drc`` on three
+  corner-to-corner spacings between a new wire and a held one, which the router had not counted:
+
+  ::
+
+      fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _36387_ and net12574 at 144.678 145.737 um
+      fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: _00710_ and net12778 at 130.527 140.730 um,
+           _37693_ and scan_enable_chain8_group0_net at 148.311 144.749 um
+      fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (144.68, 145.74)
+      fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (148.31, 144.75)
+
+  The change's flow now checks the layer's ``LEF58_CORNERSPACING`` between every new wire and every other shape
+  near it (``metal_eco_corners.py``). Counting every pair of rectangles found 19, of which sign-off had flagged
+  3; counting only corners that are convex in each net's merged shapes found exactly those 3. Each miss gets a
+  keep-out square on its layer round the held corner, and the touched nets are routed again, at most three
+  times.
+
+The routing session held 63,549 nets with 1,383,317 shapes. The first routing went 98, 30, 23, 21, 21, 1 and 0
+markers over its passes in 4.5 minutes at 8 threads and left the same three corner misses as before; with three
+keep-outs the second routing ended at 0 markers and 0 corner misses. The patch, the splice and extraction took
+13 s, 9 s and 2.3 minutes. ``make patch-layers`` compares every net of the two databases:
 
 ::
 
@@ -70,12 +88,12 @@ minutes. ``make patch-layers`` compares every net of the two databases:
 =====  =============  ===============
 layer  shapes added   shapes removed
 =====  =============  ===============
-M2     182            93
-M3     239            70
+M2     180            94
+M3     231            70
 M4     84             10
-V1     65             55
-V2     286            107
-V3     166            17
+V1     69             59
+V2     278            107
+V3     162            17
 =====  =============  ===============
 
 Timing of the changed paths
@@ -87,13 +105,15 @@ path through each touched net but the tie nets against the ECO stage's margins (
 ======  =============================  =============================  ====================
 corner  worst setup of changed paths   worst hold of changed paths    block (setup / hold)
 ======  =============================  =============================  ====================
-SS      +108.3 ps (``_47887_``)        +58.5 ps (``net12472``)        +17.2 / +17.1 ps
-TT      +373.1 ps (``_47887_``)        +36.7 ps (``net12472``)        +44.2 / +14.8 ps
-FF      +484.3 ps (``net12778``)       +20.7 ps (``overflow_clear``)  +55.9 / +8.6 ps
+SS      +107.0 ps (``_47887_``)        +58.1 ps (``net12472``)        +17.2 / +17.1 ps
+TT      +372.4 ps (``_47887_``)        +36.4 ps (``net12472``)        +44.1 / +14.9 ps
+FF      +484.2 ps (``net12778``)       +20.8 ps (``overflow_clear``)  +55.9 / +8.5 ps
 ======  =============================  =============================  ====================
 
+These are the second routing's figures; the first routing's differ by at most 1.3 ps.
+
 Shift mode gives the same hold figures. No repair was needed. The block's worst hold at FF is run 021's worst
-endpoint (``gen_bank[1]`` write data 41 into its tag macro) at 8.6 ps against 8.9 ps; that path is not changed,
+endpoint (``gen_bank[1]`` write data 41 into its tag macro) at 8.5 ps against 8.9 ps; that path is not changed,
 and where its 0.3 ps went (clock or data, through which changed coupling) was not examined.
 
 Sign-off of the changed block

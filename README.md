@@ -10,9 +10,37 @@ the thermal and droop monitor as a black-box macro.
 ![routed block](runs/clutha_hle_final.png)
 
 The whole engine is in the RTL at full size, with a window of 24 entries, and the testbench passes. The RTL is
-frozen at commit `258fe46` (doc/plan.rst, RTL freeze).
+frozen at commit `258fe46` (doc/plan.rst, RTL freeze). Release 1.2's change to `STATUS` is a source patch on it
+and a spare-cell patch on release 1.1's final database, both in `eco/release_1_2/` (doc/plan.rst, Release 1.2
+metal-only change).
 
 ## Status
+
+**Release 1.2 is not signed off: its release run has not run yet.** Release 1.2 is a metal-only change on
+release 1.1's spare cells: a write of `STATUS` bit 4 clears `alarm_seen` only while the synchronized alarm is
+low, and `STATUS` bit 5 `overflow_seen` is set on the edge at which `OVERFLOW_COUNT` counts an overflow result
+(doc/interface.rst, Register map and Droop alarm). What stands, from run 022 (record
+`runs/022_release_1_2_development.rst`, on run 021's own final database):
+
+- The checkout holds release 1.1 as it was (`rtl/`, `tb/`, `model/`, `design.json`, the flow to the final
+  stage, `signoff/clutha_hle.toml`), so `make final` builds release 1.1 and `make signoff-base` signs it off
+  against its own sources. The change is `eco/release_1_2/source.patch` (RTL, bench and model, applied to a copy
+  in `build/eco/source`) and `eco/release_1_2/patch.csv` (each pin of ten spares and two moved base-cell
+  inputs). `make signoff` builds the base, compares it with run 021's committed fingerprint stage by stage,
+  applies the patch and signs the changed block off with `signoff/clutha_hle_eco.toml` under the release bars.
+- The bench has directed tests of both bits in its `alarm` and `registers` runs, judged at the edge from the
+  ports, and `make patch-status-test` shows four broken copies of the changed RTL failing them. The bench, with
+  the properties bound, passes on the changed RTL.
+- On run 021's final database the patch touches 24 nets, which route on M2 to M4 with every other wire held,
+  and changes the masks of M2, M3, M4, V1, V2 and V3 only. Sign-off's `frozen` finds no change to base layers,
+  placement, clock tree, pins, pin order or outline, and `equiv` proves the final netlist equal to the changed
+  RTL's synthesis. The changed paths meet setup and hold with the ECO margins at SS, TT and FF, the worst hold
+  at FF +20.7 ps against 10 ps.
+- The first complete sign-off of the changed block passed 28 checks and failed `routing` and `drc` on three
+  corner-to-corner spacings between new and held wires, which the router does not check against held wires.
+  The change's flow now checks them itself and routes again with keep-outs; see run 022 for the second pass.
+
+Release 1.1 remains signed off, and its figures below are run 021's.
 
 Release 1.0 was signed off at `clutha_hle` by run 018 (commit `b196185`). Release 1.1's release
 run is run 021: `make signoff THREADS=8` from a clean
@@ -57,6 +85,18 @@ What release 1.1 has, and which run gave each figure:
 
 Open:
 
+- Release 1.2's release run (`make signoff THREADS=8` from a clean checkout on an empty folder, started first and
+  on its own) has not run, so release 1.2 has no sign-off and no second ECO stage of release 1.1 has been
+  compared with run 021 past the global-route stage (run 022's second build).
+- Release 1.1's final report reads the SDC before the parasitics. The SDC's port budgets then take their reference
+  register without wires, which moved every `clk` port path by 9.8 ps against sign-off at FF: run 021's final
+  report read FF hold +2.2 ps where sign-off read +8.9 ps, and with the SPEF read first it gives sign-off's
+  figures at all 28,626 FF endpoints within 0.01 ps. The ECO stage reads its SDC the same way and judged its SS
+  setup margin 2.9 ps high (20.4 ps against sign-off's 17.5 ps at `s_axi_awready`). Both are in release 1.1's
+  frozen flow and stay as they are for a later release; release 1.2's own reports read the SPEF first. In shift
+  mode the reordered report still differs from sign-off (FF hold 9.95 ps), which is not explained.
+- `overflow_seen` is outside every scan chain, so scan neither sets nor observes it, and the stuck-at faults of
+  the register and its seven gates are left to the functional bench.
 - An ECO round takes up every wire and routes the whole block again (46 to 50 minutes a round in run 021, 91 in
   run 020). A probe that kept the untouched wires and took up only the touched nets and those over changed cells
   routed to 7 markers after 19 passes, where run 013's kept wires had stood at 15,812, but took as long, since
