@@ -505,7 +505,11 @@ among routed nets, so every other signal and clock net is made special for the r
 special wires, and gets its own wire back afterwards. The router crashes writing pin access on a database that
 has been routed before, so the routing runs in a session that reads the patched design from DEF, and the new
 wires are copied back into the patched database. The held nets thus keep the base database's own encoding of
-their wires, which extraction follows as well as the shapes.
+their wires, which extraction follows as well as the shapes. The touched nets stay on M2 to M4, so the masks of
+M5 and above and of V4 and above are untouched. The router does not hold its new wires to the corner-to-corner
+spacing of the layer (``LEF58_CORNERSPACING``) against held wires, so the flow checks that itself on the convex
+corners of each net's merged shapes, puts a keep-out round each held corner that is too close, and routes
+again, at most three times.
 
 The changed paths must meet the ECO stage's margins (setup 25 ps, hold 10 ps) at SS, TT and FF. The change's
 reports read the SPEF ahead of the SDC. The SDC's port budgets take the register nearest the mean clock arrival

@@ -119,15 +119,60 @@ and where its 0.3 ps went (clock or data, through which changed coupling) was no
 Sign-off of the changed block
 -----------------------------
 
-(filled in below from ``make patch-signoff``)
+The first complete sign-off (``make patch-signoff`` on the first routing, configuration
+``signoff/clutha_hle_eco.toml``) passed 28 checks and failed two::
+
+    PASS  frozen       6 of 6 items passed        (base_layers, placement, clock_tree, pins, pin_order, outline: 0 changes)
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        9 of 9 items passed        (cells added, removed, resized, moved 0; nets rerouted 24)
+    FAIL  drc          3 of 5 items passed        (M2.S.6, M3.S.6)
+    FAIL  routing      5 of 7 items passed        (Corner_Spacing on M2 and M3)
+    figures: ... wire_length_um=6.6805e+05 power_mw=160.65 setup_slack_ns=0.017244 hold_slack_ns=0.008601 ...
+    SIGNOFF FAIL clutha_hle (not signed off): 28 passed; failed: routing, drc
+
+Its own checks passed on the same block: scan shift through 16 chains, the four-state check of the changed RTL,
+the floorplan rules (read on the base's unfilled database, which the change leaves as it is; SLVT 5.8% of
+63,279 cells), the spare check against the patch (992 spares, 10 used as the patch says with 40 pins, 2 base pins
+moved, 982 free), the clock report (``clk`` mean 378.3 ps, skew 71.4 ps; ``axi_clk`` 367.0 ps, 9.1 ps), the
+layer count, the model check at SS, TT and FF, and the hand-off check (57,255 func and 33,970 shift endpoints
+equal in both sessions at each corner). The abstract's 274 pins equal release 1.1's abstract written from run
+021's database.
+
+After the corner fix, ``signoff run --only routing,drc,lvs,frozen`` on the second routing passed all four::
+
+    PASS  frozen       6 of 6 items passed, 170 s
+    PASS  lvs          7 of 7 items passed, 263 s
+    PASS  routing      6 of 6 items passed, 817 s
+    PASS  drc          3 of 3 items passed, 841 s
+
+(SECOND_COMPLETE)
 
 The second clean build of release 1.1
 -------------------------------------
 
-(filled in below)
+A clone of ``7377e87`` built release 1.1 with ``make final THREADS=8`` on an empty folder. Its placement, tree
+and global-route databases have run 021's digests (``make base-stages``), and its reports give run 021's figures
+to the digit::
+
+    place: wns -24.7 ps, tns -151.5 ps, 56034 cells, utilization 55.1%
+    cts: after repair at SS, setup wns -14.4 tns -52.7 ps, hold wns 16.5 tns 0.0 ps
+    route: global route repaired at SS, setup wns 2.2 tns 0.0 ps, hold wns 21.9 tns 0.0 ps
+    route: global route repaired at FF, setup wns 52.3 tns 0.0 ps, hold wns 8.5 tns 0.0 ps
+
+Its detailed route was killed by the kernel's out-of-memory handler at 29.2 GB in its first pass, when the
+change's first sign-off ran beside it. Started again alone, it went 27,347, 4,982 and 3,638 markers over its
+first three passes, run 021's figures, and was then stopped, so that the change's sign-off and CI could have the
+memory. Its ECO stage and final stage did not run. The release run compares every stage with run 021.
 
 Not done
 --------
 
 - This is not the release run. The release run builds the base from an empty folder in the 1.2 checkout, then
   the change and its sign-off, and is started first and on its own in a session of its own.
+- The second build of release 1.1 stopped in its detailed route, so the repeatability of the ECO stage with its
+  new steps is still not measured.
+- Where the block's FF hold lost 0.3 ps on an unchanged path was not examined.

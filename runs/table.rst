@@ -76,4 +76,9 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 021   eco      +20.4     0          +8.9     0         0        round 2, 0 misses     ``021_release_run.rst``
 021   final    +17.5     0          +8.9     0         0        SIGNOFF PASS          ``021_release_run.rst``
 021   release  +17.5     0          +8.9     0         0        SIGNOFF PASS          ``021_release_run.rst``
+022   place    -24.7     -151.5     not run  not run   not run  second build of 1.1   ``022_release_1_2_development.rst``
+022   cts      -14.4     -52.7      +11.7    not run   not run  run 021's digest      ``022_release_1_2_development.rst``
+022   grt      +2.2      0          +8.5     0         not run  run 021's digest      ``022_release_1_2_development.rst``
+022   patch    +17.2     0          +8.6     0         3        24 nets, 3 corners    ``022_release_1_2_development.rst``
+022   patch    +17.2     0          +8.5     0         0        second routing        ``022_release_1_2_development.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================
