@@ -91,11 +91,14 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_eco.stamp
 	$(call eco_stage,7_eco_final,BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/stages/metal_eco_final.tcl)
 	@cp $(ECO_BASE_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
 	@$(PYTHON_EXE) scripts/eco_spare_list.py $(ECO_BASE_DIR)/6_final_spares.csv $(ECO_SPARE_PATCH) > $(ECO_DIR)/6_final_spares.csv
+	@echo "make: 7_eco reports, func and shift at SS, TT and FF"
 	@for run in func_SS func_TT func_FF shift_SS shift_FF; do \
-	  echo "make: 7_eco_$$run"; \
 	  BUILD_DIR=$(ECO_DIR) MODE=$${run%_*} CORNER=$${run#*_} $(OPENROAD) flow/stages/eco_report.tcl \
-	    > $(ECO_DIR)/7_eco_$$run.log 2>&1 || { tail -20 $(ECO_DIR)/7_eco_$$run.log; echo "make: 7_eco_$$run failed"; exit 1; }; \
-	done
+	    > $(ECO_DIR)/7_eco_$$run.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for run in func_SS func_TT func_FF shift_SS shift_FF; do \
+	  grep -q '^eco: changed paths' $(ECO_DIR)/7_eco_$$run.log || { tail -20 $(ECO_DIR)/7_eco_$$run.log; echo "make: 7_eco_$$run failed"; failed=1; }; \
+	done; [ $$failed -eq 0 ]
 	@grep -h -E '^(metal_eco|metal_eco_route|metal_eco_splice|eco):' $(ECO_DIR)/7_eco.log $(ECO_DIR)/7_eco_route.log \
 	  $(ECO_DIR)/7_eco_splice.log \
 	  $(ECO_DIR)/7_eco_*_??.log | grep -v 'changed path .* through'
@@ -192,14 +195,24 @@ patch-release: patch-views
 	@signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_DIR) -D base=$(ECO_BASE_DIR) --release --out $(ECO_RELEASE_DIR) \
 	  > $(ECO_DIR)/signoff_release.log 2>&1; status=$$?; grep -E '^SIGNOFF|^(FAIL|ERROR) ' $(ECO_DIR)/signoff_release.log; exit $$status
 
-# Release 1.2 from a clean checkout: release 1.1's base, its fingerprint, the change, the complete sign-off of
-# the changed block with the own checks, and the release bars. A base that differs from the fingerprint is
-# reported and the run goes on, so that the record can say where it differs.
+# Release 1.2 from a clean checkout: release 1.1's base, its stages and fingerprint against run 021's, the
+# change, then the complete sign-off of the changed block under the release bars, with the run's figures
+# recorded, beside the own checks, the layer count, the model check and the hand-off check. A base that differs
+# from run 021's is reported and the run goes on, so that the record can say where it differs.
 signoff: $(ECO_BASE_DIR)/6_final.odb
 	@$(MAKE) --no-print-directory base-stages || echo "signoff: a stage of the base differs from run 021's"
 	@$(MAKE) --no-print-directory base-fingerprint || echo "signoff: the base differs from $(ECO_FINGERPRINT)"
 	@$(MAKE) --no-print-directory patch
-	@$(MAKE) --no-print-directory patch-signoff
-	@$(MAKE) --no-print-directory patch-release
+	@$(MAKE) --no-print-directory patch-views
+	@{ signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_DIR) -D base=$(ECO_BASE_DIR) --release $(ECO_RECORD) \
+	    --out $(ECO_RELEASE_DIR) > $(ECO_DIR)/signoff_release.log 2>&1; echo $$? > $(ECO_DIR)/signoff_release.status; } & \
+	  own=0; $(MAKE) --no-print-directory patch-checks || own=$$?; \
+	  layers=0; $(MAKE) --no-print-directory patch-layers || layers=$$?; \
+	  model=0; $(ECO_MAKE) model-check || model=$$?; \
+	  handoff=0; $(ECO_MAKE) handoff-check || handoff=$$?; \
+	  wait; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(ECO_DIR)/signoff_release.log | grep -v '^ '; \
+	  grep -q '^SIGNOFF' $(ECO_DIR)/signoff_release.log || { echo "signoff: no verdict, see $(ECO_DIR)/signoff_release.log"; exit 1; }; \
+	  [ "$$(cat $(ECO_DIR)/signoff_release.status)" = 0 ] && [ $$own -eq 0 ] && [ $$layers -eq 0 ] && [ $$model -eq 0 ] \
+	    && [ $$handoff -eq 0 ]
 
 endif

@@ -149,7 +149,36 @@ After the corner fix, ``signoff run --only routing,drc,lvs,frozen`` on the secon
     PASS  routing      6 of 6 items passed, 817 s
     PASS  drc          3 of 3 items passed, 841 s
 
-(SECOND_COMPLETE)
+The complete sign-off of the second routing (``make patch-signoff``, without ``--record``) then passed::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed        (26 of 30 and 18 of 20 caught)
+    PASS  coverage     3 of 3 items passed        (560 of 560 lines, 259 of 259 branches)
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        9 of 9 items passed
+    figures: ... wire_length_um=6.6806e+05 power_mw=160.65 setup_slack_ns=0.017212 hold_slack_ns=0.008513 ...
+    SIGNOFF PASS clutha_hle: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=========================  =============================  =============================
+figure                     run 021 (release 1.1)          run 022 (changed block)
+=========================  =============================  =============================
+setup at SS, TT, FF        +17.5, +44.3, +56.0 ps         +17.2, +44.1, +55.9 ps
+hold at SS, TT, FF         +17.2, +14.6, +8.9 ps          +17.1, +14.9, +8.5 ps
+port-register skew (clk)   23.7, 17.8, 14.9 ps            23.2, 17.4, 14.5 ps
+clock-pin slew             42.37 ps at TT                 42.37 ps at TT
+slew                       302.6 ps at SS                 302.6 ps at SS
+static IR drop             1.11%, 1.09%, 0.49%            1.11%, 1.09%, 0.49%
+wire length                667,892 um                     668,060 um
+power at the workload      160.65 mW                      160.65 mW
+mutants                    26 of 30, 18 of 20             26 of 30, 18 of 20
+=========================  =============================  =============================
+
+The worst setup path at SS is the same in both (``core_reset_n_q`` to ``s_axi_awready``), and so is the worst
+hold path at FF (write data 41 of bank 1 into its tag macro). The own checks, the layer count, the model check
+and the hand-off check passed again on the second routing, with the figures given above for the first.
 
 The second clean build of release 1.1
 -------------------------------------

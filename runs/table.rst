@@ -80,5 +80,5 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 022   cts      -14.4     -52.7      +11.7    not run   not run  run 021's digest      ``022_release_1_2_development.rst``
 022   grt      +2.2      0          +8.5     0         not run  run 021's digest      ``022_release_1_2_development.rst``
 022   patch    +17.2     0          +8.6     0         3        24 nets, 3 corners    ``022_release_1_2_development.rst``
-022   patch    +17.2     0          +8.5     0         0        second routing        ``022_release_1_2_development.rst``
+022   final    +17.2     0          +8.5     0         0        SIGNOFF PASS          ``022_release_1_2_development.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================
