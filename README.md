@@ -121,6 +121,8 @@ Open:
 | 1.0 | `b196185` | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
 | 1.1 | `27d1c1a` (flow), `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
 
+Release 1.2 has no release run yet; run 022 is its development on run 021's database.
+
 ## Targets
 
 Every figure here is run 021's, the release run of release 1.1 (commit `27d1c1a`); run 018's are in its record.
@@ -178,7 +180,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make eco` | `5_eco.odb`, which the final stage reads: design rules, setup and hold repaired on the extracted route, then every signal net routed again from the new global route, in rounds (`ECO_ROUNDS`, default two) |
 | `make eco-test` | the ECO stage on a build folder without a routed database and on a broken one, both of which must fail |
 | `make clock-report` | insertion delay and skew of each clock tree |
-| `make signoff` | release 1.2 from a clean checkout: release 1.1's base, its fingerprint, the change, the complete `signoff run` of the changed block with the own checks, the model check, the hand-off check and the layer count, then `signoff run --release` |
+| `make signoff` | release 1.2 from a clean checkout: release 1.1's base, its stage digests and fingerprint against run 021's (`make base-stages`, `make base-fingerprint`), the change (`make patch`, `make patch-views`), then the complete `signoff run --release --record` of the changed block beside the own checks, the layer count, the model check and the hand-off check |
 | `make signoff-base` | release 1.1's sign-off of `build/clutha_hle`: the hand-off views, the complete `signoff run` with `signoff/clutha_hle.toml`, the own checks, the model check and the hand-off check |
 | `make patch-sources`, `make patch-synth` | `build/eco/source`, a copy of the frozen sources with `eco/release_1_2/source.patch` applied, `build/eco/design.json` naming it, and its synthesis `build/eco/1_synth.v` |
 | `make patch` | `build/eco/6_final.odb`: `eco/release_1_2/patch.csv` applied to release 1.1's final database, the touched nets routed on M2 to M4 with every other wire held, the new wires spliced back, the final files and the changed paths' timing at SS, TT and FF (`ECO_BASE_DIR` names another finished base) |
