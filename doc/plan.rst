@@ -511,6 +511,12 @@ spacing of the layer (``LEF58_CORNERSPACING``) against held wires, so the flow c
 corners of each net's merged shapes, puts a keep-out round each held corner that is too close, and routes
 again, at most three times.
 
+The spare check reads the changed block against ``patch.csv`` and the placement record, never against a list
+written from the same database: each used spare must be at its place with every pin on the net the file gives,
+each moved base pin on its new net, every other spare as placed with its outputs open and inputs tied, and the
+hand-off list's ``drives`` column as the file says. Its test breaks a free spare onto a live net and a used
+spare's pin onto another net, and each must fail (``make check-spares-eco-test``).
+
 The changed paths must meet the ECO stage's margins (setup 25 ps, hold 10 ps) at SS, TT and FF. The change's
 reports read the SPEF ahead of the SDC. The SDC's port budgets take the register nearest the mean clock arrival
 as their reference when they are read, and release 1.1's final report read them before the parasitics, which

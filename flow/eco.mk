@@ -32,7 +32,7 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
-.PHONY: patch-sources patch-status-test patch-synth patch patch-views patch-views-test patch-layers patch-checks patch-signoff patch-release base-fingerprint \
+.PHONY: patch-sources patch-status-test patch-synth patch patch-picture patch-views patch-views-test patch-layers patch-checks patch-signoff patch-release base-fingerprint \
   base-fingerprint-test base-stages signoff
 
 # the changed sources: a copy of the frozen design's with the source patch applied
@@ -132,6 +132,12 @@ patch-views-test: $(ECO_DIR)/views/$(DESIGN).lef
 	  > $(ECO_DIR)/moved_pin.log 2>&1; then echo "patch-views-test: the comparison passed a moved pin"; exit 1; fi
 	@grep -E '^lef_pins: FAIL .* differs' $(ECO_DIR)/moved_pin.log || { echo "patch-views-test: the comparison failed, but not on the moved pin"; exit 1; }
 	@echo "patch-views-test: the moved pin fails as it must"
+
+# the change round the used spares for the README: cells, used spares and the new wires on M2, M3 and M4
+patch-picture: $(ECO_DIR)/6_final.odb
+	@$(ECO_PYTHON) scripts/patch_picture.py dump $(ECO_DIR)/6_final.odb $(ECO_DIR)/7_eco_touched.txt $(ECO_SPARE_PATCH) \
+	  $(ECO_DIR)/patch_picture.txt 2>&1 | grep -E '^patch_picture'
+	@$(PYTHON_EXE) scripts/patch_picture.py draw $(ECO_DIR)/patch_picture.txt runs/$(DESIGN)_patch.png
 
 # the layers that changed, the shapes of every held net, and the base against its committed fingerprint
 ECO_FINGERPRINT := eco/$(ECO)/base_fingerprint.txt.gz

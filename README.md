@@ -9,6 +9,12 @@ the thermal and droop monitor as a black-box macro.
 
 ![routed block](runs/clutha_hle_final.png)
 
+![release 1.2's change round cluster north3](runs/clutha_hle_patch.png)
+
+The second picture (`make patch-picture`, run 022) shows release 1.2's change: cell outlines, the cluster's
+spares (grey) and the ten used (red), and the new wires on M2 (blue), M3 (green) and M4 (orange), within 8 um of
+the patched cells.
+
 The whole engine is in the RTL at full size, with a window of 24 entries, and the testbench passes. The RTL is
 frozen at commit `258fe46` (doc/plan.rst, RTL freeze). Release 1.2's change to `STATUS` is a source patch on it
 and a spare-cell patch on release 1.1's final database, both in `eco/release_1_2/` (doc/plan.rst, Release 1.2
@@ -185,6 +191,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make patch-sources`, `make patch-synth` | `build/eco/source`, a copy of the frozen sources with `eco/release_1_2/source.patch` applied, `build/eco/design.json` naming it, and its synthesis `build/eco/1_synth.v` |
 | `make patch` | `build/eco/6_final.odb`: `eco/release_1_2/patch.csv` applied to release 1.1's final database, the touched nets routed on M2 to M4 with every other wire held, the new wires spliced back, the final files and the changed paths' timing at SS, TT and FF (`ECO_BASE_DIR` names another finished base) |
 | `make patch-views`, `make patch-views-test` | the changed block's hand-off views and its abstract's pins against release 1.1's; the test shows a moved pin failing |
+| `make patch-picture` | `runs/clutha_hle_patch.png`, the change round the used spares |
 | `make patch-layers` | the shapes added and removed on each layer, and a failure if any net outside the patch changed |
 | `make patch-checks`, `make patch-signoff`, `make patch-release` | the own checks, the complete sign-off with `signoff/clutha_hle_eco.toml` and the release bars, on the changed block |
 | `make base-fingerprint`, `make base-fingerprint-test` | the base's final database against the committed fingerprint of run 021's; the test shows a moved instance failing |
