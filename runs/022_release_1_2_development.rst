@@ -176,6 +176,10 @@ power at the workload      160.65 mW                      160.65 mW
 mutants                    26 of 30, 18 of 20             26 of 30, 18 of 20
 =========================  =============================  =============================
 
+``make patch-release`` then ran the same block under the release bars, with the pending list empty::
+
+    SIGNOFF PASS clutha_hle: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The worst setup path at SS is the same in both (``core_reset_n_q`` to ``s_axi_awready``), and so is the worst
 hold path at FF (write data 41 of bank 1 into its tag macro). The own checks, the layer count, the model check
 and the hand-off check passed again on the second routing, with the figures given above for the first.
@@ -200,7 +204,7 @@ memory. Its ECO stage and final stage did not run. The release run compares ever
 Not done
 --------
 
-- This is not the release run. The release run builds the base from an empty folder in the 1.2 checkout, then
+- This is not the release run, though ``make patch-release`` passed on it. The release run builds the base from an empty folder in the 1.2 checkout, then
   the change and its sign-off, and is started first and on its own in a session of its own.
 - The second build of release 1.1 stopped in its detailed route, so the repeatability of the ECO stage with its
   new steps is still not measured.

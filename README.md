@@ -47,7 +47,8 @@ low, and `STATUS` bit 5 `overflow_seen` is set on the edge at which `OVERFLOW_CO
   The change's flow now checks them itself and routes again with keep-outs. On the second routing the complete
   sign-off (`make patch-signoff`) ended **SIGNOFF PASS** (30 passed): setup +17.2, +44.1 and +55.9 ps and hold
   +17.1, +14.9 and +8.5 ps at SS, TT and FF, and every own check, the layer count, the model check and the
-  hand-off check passed. That run is a development run on run 021's database, not the release run.
+  hand-off check passed. `make patch-release` on the same block also ended SIGNOFF PASS under the release bars.
+  These are development runs on run 021's database, not the release run.
 - A second clean build of release 1.1 gave run 021's placement, tree and global-route databases (equal digests)
   and its first three detailed-route passes, and was then stopped to leave memory for the change's sign-off.
 
