@@ -26,7 +26,8 @@ metal-only change).
 release 1.1's spare cells: a write of `STATUS` bit 4 clears `alarm_seen` only while the synchronized alarm is
 low, and `STATUS` bit 5 `overflow_seen` is set on the edge at which `OVERFLOW_COUNT` counts an overflow result
 (doc/interface.rst, Register map and Droop alarm). What stands, from run 022 (record
-`runs/022_release_1_2_development.rst`, on run 021's own final database):
+`runs/022_release_1_2_development.rst`, on run 021's own final database, with the change's stage scripts and
+patch of commit `fae9157`, which are unchanged since):
 
 - The checkout holds release 1.1 as it was (`rtl/`, `tb/`, `model/`, `design.json`, the flow to the final
   stage, `signoff/clutha_hle.toml`), so `make final` builds release 1.1 and `make signoff-base` signs it off
@@ -41,7 +42,7 @@ low, and `STATUS` bit 5 `overflow_seen` is set on the edge at which `OVERFLOW_CO
   and changes the masks of M2, M3, M4, V1, V2 and V3 only. Sign-off's `frozen` finds no change to base layers,
   placement, clock tree, pins, pin order or outline, and `equiv` proves the final netlist equal to the changed
   RTL's synthesis. The changed paths meet setup and hold with the ECO margins at SS, TT and FF, the worst hold
-  at FF +20.7 ps against 10 ps.
+  at FF +20.8 ps against 10 ps.
 - The first complete sign-off of the changed block passed 28 checks and failed `routing` and `drc` on three
   corner-to-corner spacings between new and held wires, which the router does not check against held wires.
   The change's flow now checks them itself and routes again with keep-outs. On the second routing the complete
