@@ -272,6 +272,16 @@ mode ``scan_en`` is held low, so it has no arc, and the shift timing of the scan
 alone. The SDCs are meant for timing the block flat, on its netlist and SPEF, each with the Liberty of its
 corner.
 
+In shift mode ``scan_en`` holds the SE pin of every clock gate at 1. The kit's Liberty gives the clock gates'
+CLK to GCLK arcs a ``when`` condition, and OpenSTA with that Liberty then passes no clock edge through a gate, so
+every register behind a gate goes untimed in shift mode. On run 021's block at FF, 4,944 of the 13,510
+registers had no clock arrival in shift mode, and the worst shift hold read 9.95 ps; with the kit's sequential
+Liberty as the sign-off command reads it (those conditions taken out), every register had a clock arrival and the
+worst shift hold read 8.88 ps, sign-off's figure, on bank 1's write data 41 into its tag macro, a register
+behind a gate (run 023's record, study probe ``runs/probes/gated_registers.tcl``). A top that times the block
+in shift mode should read the clock gates' arcs without that condition. The block's own shift-mode reports and
+the hand-off check read the kit's Liberty as it is, so they leave those registers out (README, Open).
+
 The views are built after ``make final gds``::
 
     make views              # the views of build/clutha_hle

@@ -106,8 +106,13 @@ Open:
   report read FF hold +2.2 ps where sign-off read +8.9 ps, and with the SPEF read first it gives sign-off's
   figures at all 28,626 FF endpoints within 0.01 ps. The ECO stage reads its SDC the same way and judged its SS
   setup margin 2.9 ps high (20.4 ps against sign-off's 17.5 ps at `s_axi_awready`). Both are in release 1.1's
-  frozen flow and stay as they are for a later release; release 1.2's own reports read the SPEF first. In shift
-  mode the reordered report still differs from sign-off (FF hold 9.95 ps), which is not explained.
+  frozen flow and stay as they are for a later release; release 1.2's own reports read the SPEF first.
+- In shift mode the project's own timing sessions (the flow's reports, the ECO stage's and the change's reports,
+  and the hand-off check) leave every register behind a clock gate untimed: with `scan_en` high, OpenSTA passes
+  no clock edge through a gate whose arcs carry the kit's `when` condition. On run 021's block at FF that is
+  4,944 of 13,510 registers, and the shift hold read 9.95 ps against sign-off's 8.88 ps, which reads the gates
+  without that condition and times them all (run 023's record). Sign-off's shift-mode figures cover every
+  register; the own reports' do not, and the integration notes tell the top (integration notes, Views).
 - `overflow_seen` is outside every scan chain, so scan neither sets nor observes it, and the stuck-at faults of
   the register and its seven gates are left to the functional bench.
 - An ECO round takes up every wire and routes the whole block again (46 to 50 minutes a round in run 021, 91 in
