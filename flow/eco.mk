@@ -202,23 +202,32 @@ patch-release: patch-views
 	  > $(ECO_DIR)/signoff_release.log 2>&1; status=$$?; grep -E '^SIGNOFF|^(FAIL|ERROR) ' $(ECO_DIR)/signoff_release.log; exit $$status
 
 # Release 1.2 from a clean checkout: release 1.1's base, its stages and fingerprint against run 021's, the
-# change, then the complete sign-off of the changed block under the release bars, with the run's figures
-# recorded, beside the own checks, the layer count, the model check and the hand-off check. A base that differs
-# from run 021's is reported and the run goes on, so that the record can say where it differs.
+# change, then two sign-off runs of the changed block. The sign-off command compares a release run's figures with
+# runs/signoff.csv and refuses to write that record in the same run, so the complete sign-off writes the record
+# (ECO_RECORD) beside the own checks, the layer count, the model check and the hand-off check, and the release bars
+# run after it. A base that differs from run 021's is reported and the run goes on, so that the record can say
+# where it differs.
 signoff: $(ECO_BASE_DIR)/6_final.odb
 	@$(MAKE) --no-print-directory base-stages || echo "signoff: a stage of the base differs from run 021's"
 	@$(MAKE) --no-print-directory base-fingerprint || echo "signoff: the base differs from $(ECO_FINGERPRINT)"
 	@$(MAKE) --no-print-directory patch
 	@$(MAKE) --no-print-directory patch-views
-	@{ signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_DIR) -D base=$(ECO_BASE_DIR) --release $(ECO_RECORD) \
-	    --out $(ECO_RELEASE_DIR) > $(ECO_DIR)/signoff_release.log 2>&1; echo $$? > $(ECO_DIR)/signoff_release.status; } & \
+	@signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_DIR) -D base=$(ECO_BASE_DIR) $(ECO_RECORD) \
+	    --out $(ECO_SIGNOFF_DIR) > $(ECO_DIR)/signoff.log 2>&1 & record_job=$$!; \
 	  own=0; $(MAKE) --no-print-directory patch-checks || own=$$?; \
 	  layers=0; $(MAKE) --no-print-directory patch-layers || layers=$$?; \
 	  model=0; $(ECO_MAKE) model-check || model=$$?; \
 	  handoff=0; $(ECO_MAKE) handoff-check || handoff=$$?; \
-	  wait; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(ECO_DIR)/signoff_release.log | grep -v '^ '; \
+	  record=0; wait $$record_job || record=$$?; \
+	  echo "signoff: complete run with the record ($(ECO_DIR)/signoff.log):"; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(ECO_DIR)/signoff.log | grep -v '^ '; \
+	  grep -q '^SIGNOFF PASS' $(ECO_DIR)/signoff.log || { echo "signoff: the complete run did not pass, see $(ECO_DIR)/signoff.log"; exit 1; }; \
+	  release=0; signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_DIR) -D base=$(ECO_BASE_DIR) --release \
+	    --out $(ECO_RELEASE_DIR) > $(ECO_DIR)/signoff_release.log 2>&1 || release=$$?; \
+	  echo "signoff: release bars ($(ECO_DIR)/signoff_release.log):"; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' $(ECO_DIR)/signoff_release.log | grep -v '^ '; \
 	  grep -q '^SIGNOFF' $(ECO_DIR)/signoff_release.log || { echo "signoff: no verdict, see $(ECO_DIR)/signoff_release.log"; exit 1; }; \
-	  [ "$$(cat $(ECO_DIR)/signoff_release.status)" = 0 ] && [ $$own -eq 0 ] && [ $$layers -eq 0 ] && [ $$model -eq 0 ] \
+	  [ $$record -eq 0 ] && [ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$layers -eq 0 ] && [ $$model -eq 0 ] \
 	    && [ $$handoff -eq 0 ]
 
 endif
