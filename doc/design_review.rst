@@ -87,14 +87,14 @@ id    severity  failing case                                    fix             
 ====  ========  ==============================================  ==============================================  ==========================
 E1    high      The rebuilt base differs from run 021 after     No flow setting changes ahead of the patch.     ``make base-fingerprint``
                 the ECO stage, the flow is then changed ahead   A committed fingerprint of run 021's final      and its test, the stage
-                of the patch, and 1.2 sits on base layers that  database (instance, master, place,              digests, run 022's
-                no 1.1 mask set holds while ``frozen`` still    orientation, shapes per layer) and digests of   stage-by-stage
-                passes, since it compares only with its own     its stage databases, compared stage by stage    comparison
+                of the patch, and 1.2 sits on base layers that  database (instance, master, place,              digests; run 023: every
+                no 1.1 mask set holds while ``frozen`` still    orientation, shapes per layer) and digests of   stage equal to run 021
+                passes, since it compares only with its own     its stage databases, compared stage by stage
                 start.                                          with every rebuild; a base that differs is
                                                                 stated plainly.
 E2    high      The patch is developed on one base build and    The base is built once for development, and     run 022 (development),
-                the release run builds another from empty: two  the release run is started first and on its    the release run of 1.2
-                base builds and a sign-off take over nine       own, on an empty folder.                        (not yet run)
+                the release run builds another from empty: two  the release run is started first and on its    run 023 (the release
+                base builds and a sign-off take over nine       own, on an empty folder.                        run, about 5 hours)
                 hours.
 E3    medium    ``OVERFLOW_COUNT`` counts from the registered   ``overflow_seen`` is set on the edge at which   ``registers``, on the RTL
                 transfer, one edge after the port transfer. A   ``OVERFLOW_COUNT`` counts, a clear on that      and on the changed final

@@ -177,7 +177,7 @@ V2     278            107
 V3     162            17
 =====  =============  ===============
 
-These are run 022's counts (``make patch-layers``), on run 021's final database. The masks of M1, M5 to M9, V4
+These are run 023's counts (``make patch-layers``), the release run of release 1.2, equal to run 022's. The masks of M1, M5 to M9, V4
 to V8 and every base layer are release 1.1's. The abstract's 274 pins equal release 1.1's abstract, pin for pin
 (``make patch-views``). In the hand-off list ``clutha_hle_spares.csv`` gains a column ``drives``, which names the
 net on the output of each used spare. The register ``overflow_seen`` is a spare flop outside every scan chain.

@@ -9,11 +9,11 @@ clutha_hle,core_area_um2,49723.6
 clutha_hle,die_area_um2,51790.5
 clutha_hle,excepted_endpoints,2
 clutha_hle,exceptions,4
-clutha_hle,hold_slack_ns,0.008883
+clutha_hle,hold_slack_ns,0.008513
 clutha_hle,max_delays_ns,0.3
 clutha_hle,period_ns,0.943
-clutha_hle,power_mw,160.65
-clutha_hle,setup_slack_ns,0.017513
-clutha_hle,synth_cells,53982
-clutha_hle,timed_endpoints,57253
-clutha_hle,wire_length_um,667892
+clutha_hle,power_mw,160.651
+clutha_hle,setup_slack_ns,0.017212
+clutha_hle,synth_cells,53890
+clutha_hle,timed_endpoints,57255
+clutha_hle,wire_length_um,668056

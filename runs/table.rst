@@ -81,4 +81,12 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 022   grt      +2.2      0          +8.5     0         not run  run 021's digest      ``022_release_1_2_development.rst``
 022   patch    +17.2     0          +8.6     0         3        24 nets, 3 corners    ``022_release_1_2_development.rst``
 022   final    +17.2     0          +8.5     0         0        SIGNOFF PASS          ``022_release_1_2_development.rst``
+023   place    -24.7     -151.5     not run  not run   not run  run 021's digest      ``023_release_1_2.rst``
+023   cts      -14.4     -52.7      +11.7    not run   not run  run 021's digest      ``023_release_1_2.rst``
+023   grt      +2.2      0          +8.5     0         not run  run 021's digest      ``023_release_1_2.rst``
+023   route    -12.0     -12.0      -15.2    0         1        run 021's digest      ``023_release_1_2.rst``
+023   eco      +20.4     0          +8.9     0         0        round 2, 0 misses     ``023_release_1_2.rst``
+023   final    +20.4     0          +2.2     0         0        base, final report    ``023_release_1_2.rst``
+023   patch    +17.2     0          +8.5     0         0        24 nets, 3 then 0     ``023_release_1_2.rst``
+023   release  +17.2     0          +8.5     0         0        SIGNOFF PASS          ``023_release_1_2.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

@@ -11,7 +11,7 @@ the thermal and droop monitor as a black-box macro.
 
 ![release 1.2's change round cluster north3](runs/clutha_hle_patch.png)
 
-The second picture (`make patch-picture`, run 022) shows release 1.2's change: cell outlines, the cluster's
+The second picture (`make patch-picture`, run 022, whose changed layout run 023 repeats exactly) shows release 1.2's change: cell outlines, the cluster's
 spares (grey) and the ten used (red), and the new wires on M2 (blue), M3 (green) and M4 (orange), within 8 um of
 the patched cells.
 
@@ -22,38 +22,42 @@ metal-only change).
 
 ## Status
 
-**Release 1.2 is not signed off: its release run has not run yet.** Release 1.2 is a metal-only change on
-release 1.1's spare cells: a write of `STATUS` bit 4 clears `alarm_seen` only while the synchronized alarm is
-low, and `STATUS` bit 5 `overflow_seen` is set on the edge at which `OVERFLOW_COUNT` counts an overflow result
-(doc/interface.rst, Register map and Droop alarm). What stands, from run 022 (record
-`runs/022_release_1_2_development.rst`, on run 021's own final database, with the change's stage scripts and
-patch of commit `fae9157`, which are unchanged since):
+**Release 1.2 is signed off at `clutha_hle` by run 023, its release run** (record
+`runs/023_release_1_2.rst`): `make signoff THREADS=8` from a clean clone of commit `3d1c3f7` on an empty build
+folder, whose last step was run again at commit `69da70a` after the sign-off command refused to write the record
+and judge the release bars in one call (that commit changes only the `make signoff` rule; no stage was redone).
+The complete sign-off of the changed block and `signoff run --release` both end SIGNOFF PASS, and every own check,
+the layer count, the model check and the hand-off check pass. Release 1.2 is a metal-only change on release
+1.1's spare cells: a write of `STATUS` bit 4 clears `alarm_seen` only while the synchronized alarm is low, and
+`STATUS` bit 5 `overflow_seen` is set on the edge at which `OVERFLOW_COUNT` counts an overflow result
+(doc/interface.rst, Register map and Droop alarm).
 
 - The checkout holds release 1.1 as it was (`rtl/`, `tb/`, `model/`, `design.json`, the flow to the final
   stage, `signoff/clutha_hle.toml`), so `make final` builds release 1.1 and `make signoff-base` signs it off
   against its own sources. The change is `eco/release_1_2/source.patch` (RTL, bench and model, applied to a copy
   in `build/eco/source`) and `eco/release_1_2/patch.csv` (each pin of ten spares and two moved base-cell
   inputs). `make signoff` builds the base, compares it with run 021's committed fingerprint stage by stage,
-  applies the patch and signs the changed block off with `signoff/clutha_hle_eco.toml` under the release bars.
+  applies the patch, writes the record in a complete sign-off of the changed block with
+  `signoff/clutha_hle_eco.toml` beside the own checks, and then judges the release bars.
+- Run 023 rebuilt release 1.1's base from empty: every stage database (placement, tree, global route, detailed
+  route, ECO stage, final) has run 021's digest and the final database equals run 021's fingerprint (184,931
+  instances, 17 layers), so release 1.2 sits on release 1.1's base layers.
 - The bench has directed tests of both bits in its `alarm` and `registers` runs, judged at the edge from the
   ports, and `make patch-status-test` shows four broken copies of the changed RTL failing them. The bench, with
   the properties bound, passes on the changed RTL.
-- On run 021's final database the patch touches 24 nets, which route on M2 to M4 with every other wire held,
-  and changes the masks of M2, M3, M4, V1, V2 and V3 only. Sign-off's `frozen` finds no change to base layers,
-  placement, clock tree, pins, pin order or outline, and `equiv` proves the final netlist equal to the changed
-  RTL's synthesis. The changed paths meet setup and hold with the ECO margins at SS, TT and FF, the worst hold
-  at FF +20.8 ps against 10 ps.
-- The first complete sign-off of the changed block passed 28 checks and failed `routing` and `drc` on three
-  corner-to-corner spacings between new and held wires, which the router does not check against held wires.
-  The change's flow now checks them itself and routes again with keep-outs. On the second routing the complete
-  sign-off (`make patch-signoff`) ended **SIGNOFF PASS** (30 passed): setup +17.2, +44.1 and +55.9 ps and hold
-  +17.1, +14.9 and +8.5 ps at SS, TT and FF, and every own check, the layer count, the model check and the
-  hand-off check passed. `make patch-release` on the same block also ended SIGNOFF PASS under the release bars.
-  These are development runs on run 021's database, not the release run.
-- A second clean build of release 1.1 gave run 021's placement, tree and global-route databases (equal digests)
-  and its first three detailed-route passes, and was then stopped to leave memory for the change's sign-off.
+- The patch touches 24 nets, which route on M2 to M4 with every other wire held, and changes the masks of M2,
+  M3, M4, V1, V2 and V3 only. Sign-off's `frozen` finds no change to base layers, placement, clock tree, pins, pin
+  order or outline, `goals` counts 0 cells added, removed, resized or moved and 24 nets rerouted, and `equiv`
+  proves the final netlist equal to the changed RTL's synthesis. The changed paths meet setup and hold with the
+  ECO margins at SS, TT and FF, the worst hold at FF +20.8 ps against 10 ps.
+- Run 023's sign-off: setup +17.2, +44.1 and +55.9 ps and hold +17.1, +14.9 and +8.5 ps at SS, TT and FF,
+  port-register skew 23.2, 17.4 and 14.5 ps, static drop 1.11%, 1.09% and 0.49%, 160.65 mW, wire length
+  668,056 um, mutants 26 of 30 and 18 of 20, coverage 100% and 100%. The figures in `runs/signoff.csv` are run
+  023's. The changed block's layout equals run 022's (the development run on run 021's database), whose picture
+  is above.
 
-Release 1.1 remains signed off, and its figures below are run 021's.
+Release 1.1 remains signed off, and the targets table below gives its figures, run 021's; release 1.2's differ
+only as listed above.
 
 Release 1.0 was signed off at `clutha_hle` by run 018 (commit `b196185`). Release 1.1's release
 run is run 021: `make signoff THREADS=8` from a clean
@@ -98,9 +102,10 @@ What release 1.1 has, and which run gave each figure:
 
 Open:
 
-- Release 1.2's release run (`make signoff THREADS=8` from a clean checkout on an empty folder, started first and
-  on its own) has not run, so release 1.2 has no sign-off and no second ECO stage of release 1.1 has been
-  compared with run 021 past the global-route stage (run 022's second build).
+- Release 1.2's change moved the root clock nets' load: the new wires near cluster `north3` add 0.7 fF of
+  coupling to `clknet_0_clk` and 0.8 fF to `clknet_0_clk_regs`, which moved `clk`'s arrivals by about 0.5 to 0.9
+  ps and took the block's FF hold from 8.9 to 8.5 ps on an unchanged path (run 023's record). Met, but a later
+  change routed past the clock roots in the north band should expect it.
 - Release 1.1's final report reads the SDC before the parasitics. The SDC's port budgets then take their reference
   register without wires, which moved every `clk` port path by 9.8 ps against sign-off at FF: run 021's final
   report read FF hold +2.2 ps where sign-off read +8.9 ps, and with the SPEF read first it gives sign-off's
@@ -120,7 +125,8 @@ Open:
   routed to 7 markers after 19 passes, where run 013's kept wires had stood at 15,812, but took as long, since
   the router still visits the whole die; no timing came from it (run 020's record).
 - One bank's registers on one sub-tree was not tried. The plan's clock aims stand: run 021 has `clk` skew 71.4 ps
-  against 60 ps and mean insertion 377.6 ps against about 300 ps (own clock report, extracted, SS).
+  against 60 ps and mean insertion 377.6 ps against about 300 ps (own clock report, extracted, SS), run 023's
+  changed block 71.4 ps and 378.4 ps.
 - The formal proof of the window's properties is undecided; the bounded run holds for 16 frames.
 - The ECO stage's clock repeaters are placed above their topmost load, so the long wire from the north band
   stays ahead of them: run 021's round 1 cost two FF hold endpoints that round 2 repaired. The tree stage, not
@@ -133,8 +139,8 @@ Open:
 | --- | --- | --- | --- |
 | 1.0 | `b196185` | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
 | 1.1 | `27d1c1a` (flow), `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
+| 1.2 | `3d1c3f7` (flow and change), `69da70a` (the `make signoff` rule), run 023's record in the commit that follows | run 023, SIGNOFF PASS under the release bars | a metal-only change on ten spares of cluster `north3`: `STATUS.alarm_seen`'s clear guarded by the alarm level and the new `STATUS.overflow_seen`; masks M2 to M4 and V1 to V3 only |
 
-Release 1.2 has no release run yet; run 022 is its development on run 021's database.
 
 ## Targets
 
@@ -193,7 +199,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make eco` | `5_eco.odb`, which the final stage reads: design rules, setup and hold repaired on the extracted route, then every signal net routed again from the new global route, in rounds (`ECO_ROUNDS`, default two) |
 | `make eco-test` | the ECO stage on a build folder without a routed database and on a broken one, both of which must fail |
 | `make clock-report` | insertion delay and skew of each clock tree |
-| `make signoff` | release 1.2 from a clean checkout: release 1.1's base, its stage digests and fingerprint against run 021's (`make base-stages`, `make base-fingerprint`), the change (`make patch`, `make patch-views`), then the complete `signoff run --release --record` of the changed block beside the own checks, the layer count, the model check and the hand-off check |
+| `make signoff` | release 1.2 from a clean checkout: release 1.1's base, its stage digests and fingerprint against run 021's (`make base-stages`, `make base-fingerprint`), the change (`make patch`, `make patch-views`), then the complete `signoff run --record` of the changed block beside the own checks, the layer count, the model check and the hand-off check, and `signoff run --release` after it (the sign-off command refuses both in one run) |
 | `make signoff-base` | release 1.1's sign-off of `build/clutha_hle`: the hand-off views, the complete `signoff run` with `signoff/clutha_hle.toml`, the own checks, the model check and the hand-off check |
 | `make patch-sources`, `make patch-synth` | `build/eco/source`, a copy of the frozen sources with `eco/release_1_2/source.patch` applied, `build/eco/design.json` naming it, and its synthesis `build/eco/1_synth.v` |
 | `make patch` | `build/eco/6_final.odb`: `eco/release_1_2/patch.csv` applied to release 1.1's final database, the touched nets routed on M2 to M4 with every other wire held, the new wires spliced back, the final files and the changed paths' timing at SS, TT and FF (`ECO_BASE_DIR` names another finished base) |
