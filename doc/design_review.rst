@@ -93,7 +93,7 @@ E1    high      The rebuilt base differs from run 021 after     No flow setting 
                 start.                                          with every rebuild; a base that differs is
                                                                 stated plainly.
 E2    high      The patch is developed on one base build and    The base is built once for development, and     run 022 (development),
-                the release run builds another from empty: two  the release run is started first and on its    run 023 (the release
+                the release run builds another from empty: two  the release run is started first and on its     run 023 (the release
                 base builds and a sign-off take over nine       own, on an empty folder.                        run, about 5 hours)
                 hours.
 E3    medium    ``OVERFLOW_COUNT`` counts from the registered   ``overflow_seen`` is set on the edge at which   ``registers``, on the RTL
