@@ -453,18 +453,18 @@ checkout keeps the frozen design as it was: ``rtl/``, ``tb/``, ``model/``, ``des
 the final stage build release 1.1 in ``build/clutha_hle`` exactly as committed. The change is held in
 ``eco/release_1_2/`` as two source files:
 
-==========================  ==========================================================================
-file                        contents
-==========================  ==========================================================================
-``source.patch``            the RTL, bench and model changes, applied by make to a copy in
-                            ``build/eco/source``; ``build/eco/design.json`` names the copy's files
-``patch.csv``               each pin of each spare used and the net it joins, and each base-cell pin that
-                            moves to a new net
-``base_fingerprint.txt.gz`` every instance of run 021's final database with master, place, orientation
-                            and status, and each layer's shape count and digest
-``base_stages.txt``         digests of run 021's placement, tree, global-route, route, ECO and final
-                            databases
-==========================  ==========================================================================
+===========================  ==========================================================================
+file                         contents
+===========================  ==========================================================================
+``source.patch``             the RTL, bench and model changes, applied by make to a copy in
+                             ``build/eco/source``; ``build/eco/design.json`` names the copy's files
+``patch.csv``                each pin of each spare used and the net it joins, and each base-cell pin that
+                             moves to a new net
+``base_fingerprint.txt.gz``  every instance of run 021's final database with master, place, orientation
+                             and status, and each layer's shape count and digest
+``base_stages.txt``          digests of run 021's placement, tree, global-route, route, ECO and final
+                             databases
+===========================  ==========================================================================
 
 ``make signoff`` builds the base with release 1.1's flow, compares it with the fingerprint, synthesizes the
 changed RTL (``build/eco/1_synth.v``, the netlist that equivalence reads), applies ``patch.csv`` to the base's
