@@ -25,7 +25,7 @@ metal-only change).
 **Release 1.2 is signed off at `clutha_hle` by run 023, its release run** (record
 `runs/023_release_1_2.rst`): `make signoff THREADS=8` from a clean clone of commit `3d1c3f7` on an empty build
 folder, whose last step was run again at commit `69da70a` after the sign-off command refused to write the record
-and judge the release bars in one call (that commit changes only the `make signoff` rule; no stage was redone).
+and judge the release bars in one call (that commit changes only the `make signoff` rule; no stage of the base or of the change was redone).
 The complete sign-off of the changed block and `signoff run --release` both end SIGNOFF PASS, and every own check,
 the layer count, the model check and the hand-off check pass. Release 1.2 is a metal-only change on release
 1.1's spare cells: a write of `STATUS` bit 4 clears `alarm_seen` only while the synchronized alarm is low, and
@@ -139,7 +139,7 @@ Open:
 | --- | --- | --- | --- |
 | 1.0 | `b196185` | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
 | 1.1 | `27d1c1a` (flow), `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
-| 1.2 | `3d1c3f7` (flow and change), `69da70a` (the `make signoff` rule), run 023's record in the commit that follows | run 023, SIGNOFF PASS under the release bars | a metal-only change on ten spares of cluster `north3`: `STATUS.alarm_seen`'s clear guarded by the alarm level and the new `STATUS.overflow_seen`; masks M2 to M4 and V1 to V3 only |
+| 1.2 | `3d1c3f7` (flow and change), `69da70a` (the `make signoff` rule), `7293551` (run 023's record and figures) | run 023, SIGNOFF PASS under the release bars | a metal-only change on ten spares of cluster `north3`: `STATUS.alarm_seen`'s clear guarded by the alarm level and the new `STATUS.overflow_seen`; masks M2 to M4 and V1 to V3 only |
 
 
 ## Targets
