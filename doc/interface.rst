@@ -127,7 +127,8 @@ nonzero seed gives nonzero rows, and a zero seed is refused (see the register ma
 0x9E3779B97F4A7C15.
 
 Expansion takes 28 cycles. It runs after every core reset and after every accepted write of ``SEED_HI``.
-Lookups wait at the hash during expansion, and ``STATUS.hash_busy`` is set.
+Lookups wait at the hash during expansion, and ``STATUS.hash_busy`` is set. ``hash_busy`` is set on the edge
+after the ``SEED_HI`` write is performed and cleared 28 edges later.
 
 Worked examples, with the reset seed:
 
@@ -203,8 +204,11 @@ Core reset
 ``req_ready`` and ``res_valid`` fall at the edge that first samples ``rst_n`` low. A request transferred on that
 edge is dropped, as are all lookups in flight and a partial row write. No result is returned for them. The
 registers and counters return to their reset values, and the hash matrix is expanded again from the reset
-seed. Once the reset ends, every bank clears its table rows (the clear sweep, 256 cycles), after which every
-slot is unoccupied and ``req_ready`` rises. While the core is in reset the AXI slave takes no new address.
+seed. Once the reset ends, every bank clears its table rows (the clear sweep, on the 256 edges after the one at
+which the reset ends, with ``sweep_busy`` cleared on the last of them), after which every slot is unoccupied and
+``req_ready`` rises on the next edge. An address taken on the edge that first samples ``rst_n`` low belongs to a
+transaction accepted before the reset. From the next edge to the end of the reset the AXI slave takes no new
+address.
 
 A transaction that the AXI slave had accepted before the core reset completes after the core leaves reset. A
 read then returns the register's value after the reset. A write is performed after the reset, unless the core
@@ -214,7 +218,8 @@ once, with the response that the register map gives.
 AXI reset
 ~~~~~~~~~
 
-While ``axi_rst_n`` is low, every AXI ready output and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A
+From the edge that first samples ``axi_rst_n`` low to the end of the AXI reset, every AXI ready output and
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A
 transaction in progress is abandoned without a response. Whether an abandoned write took effect is free. The
 core, its registers and both streams are not affected.
 
@@ -226,7 +231,10 @@ captured at once, then synchronized to ``clk``. ``req_ready`` is low from the th
 the alarm rises, and at most four cycles after it (``FIGURE alarm_stop_cycles`` counts the edges from the
 alarm's rise to the one at which ``req_ready`` falls). Lookups already accepted complete and return their
 results. Acceptance resumes once the alarm is low and the synchronized level has fallen, at the earliest four
-cycles after the alarm falls. Each alarm sets ``STATUS.alarm_seen`` and counts one in ``ALARM_COUNT``.
+cycles after the alarm falls. Each rise of the synchronized alarm sets ``STATUS.alarm_seen`` and counts one in
+``ALARM_COUNT``, so alarms close enough together to keep the synchronized level high count once. A rise of the
+synchronized alarm during a core reset is not recorded after the reset; ``alarm_level`` shows an alarm that is
+still high.
 
 ``STATUS.alarm_seen`` is set on the rising edge of the synchronized alarm (``STATUS.alarm_level``). A write of
 ``STATUS`` with bit 4 set clears it only while ``alarm_level`` is low, that is, when the write is performed on
@@ -240,7 +248,8 @@ AXI4-Lite
 
 The slave takes one write and one read at a time. The write address and write data may come in either order
 or together. With the core running, the core performs an access on the rising edge of ``clk`` one period
-before the edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` rises with its response. Addresses are byte
+before the edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` rises with its response. A read returns the value
+that the register held before that edge. Addresses are byte
 addresses of 32-bit registers, and bits 1:0 are ignored. Byte strobes select
 the bytes that a write changes, and the rules on legal values apply to the value after the strobes.
 
@@ -285,8 +294,12 @@ address  register               access  reset                contents
 0x03C    ``ALARM_COUNT``        RO      0                    rising edges of the synchronized alarm
 =======  =====================  ======  ===================  ==================================================
 
-``STATUS.ready`` is set when the engine accepts lookups: the clear sweep and any expansion are done and the
-synchronized alarm is low. Counters are 32 bits wide, wrap, and are cleared only by a core reset. Result
+``STATUS.ready`` reads 1 exactly when ``sweep_busy``, ``hash_busy`` and ``alarm_level`` read 0. During an
+expansion after a ``SEED_HI`` write ``req_ready`` stays high and lookups wait at the hash. Counters are 32 bits
+wide, wrap, and are cleared only by a core reset. ``LOOKUP_COUNT`` counts on the edge after the transfer.
+``ROW_COUNT`` and ``WRITE_ERROR_COUNT`` count a beat on the edge after it reaches the hash, in request order
+behind the lookups ahead of it, so they can lag the request port while results are held back or an expansion
+runs. Result
 counters count when the result is transferred on the result port: the transfer is registered beside the
 port, and a counter counts on the edge after the one at which ``res_valid`` and ``res_ready`` are both high.
 
@@ -302,8 +315,9 @@ Sensor
 ------
 
 The thermal and droop monitor (``thermal_droop_monitor``, instance ``u_sensor``) is clocked by ``clk``. Its
-12 configuration inputs are driven from ``SENSOR_CONFIG`` through registers beside it, so a write reaches the
-sensor two cycles after the core performs it. Its 19 code outputs are captured beside it every cycle and read
+12 configuration inputs are driven from ``SENSOR_CONFIG`` through registers beside it, so the sensor's
+configuration inputs change on the edge after the core performs a write, and the sensor takes the new value on
+the second edge. Its 19 code outputs are captured beside it every cycle and read
 through ``SENSOR_CODE``. Its alarm output is described above.
 
 Scan
