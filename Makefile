@@ -179,7 +179,7 @@ four-state-test:
 CI_TIMES := $(BUILD_DIR)/ci_times.txt
 CI_THREADS := 8
 CI_FLOW := four-state four-state-test properties properties-test status-test pins-check-test synth floorplan place early \
-  check-floorplan check-floorplan-test check-spares check-spares-test check-clocked-test
+  check-floorplan check-floorplan-test check-spares check-spares-test check-clocked-test alarm-stop-test
 ci:
 	@mkdir -p $(BUILD_DIR)
 	@: > $(CI_TIMES)
@@ -203,5 +203,6 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 include flow/clocked.mk
+include flow/alarm.mk
 include flow/power.mk
 include tb/bench.mk

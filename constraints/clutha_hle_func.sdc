@@ -71,7 +71,8 @@ set_input_delay {*}$axi_outside -max 943 [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
 # scan
-# Chains 0 to 14 shift on clk and chain 15 on axi_clk. The scan ports keep half a core period in both modes.
+# Chains 0 to 14 shift on clk and chain 15 on axi_clk. In func mode the scan ports keep half a core period; the
+# shift SDC gives every port 4 ns of the 10 ns shift period.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
@@ -86,10 +87,19 @@ set_output_delay {*}$axi_outside -max 472 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[15]}]
 
 # sensor alarm
+# The stop stays within four core cycles when the alarm's net, the capture flop's set-to-output delay, the leg from
+# the capture flop to the synchronizer's first stage and that stage's setup fit in one core period at SS with the
+# setup uncertainty (the plan, Budgets). The alarm's net and the leg are bounded here.
 set alarm_source [get_pins u_sensor/alarm]
 set alarm_set [get_pins {u_sensor_interface.u_alarm_capture.captured_q*/SETN}]
-# The droop alarm is asynchronous and sets its capture flop directly. Its net is bounded to 300 ps to keep the
-# stop within four core cycles.
+set alarm_capture [get_cells {u_sensor_interface.u_alarm_capture.captured_q*}]
+set alarm_first_stage [get_pins {u_sensor_interface.u_alarm_sync.stage1_q*/D}]
+# The droop alarm is asynchronous and sets its capture flop directly. Its net is bounded to 300 ps, the first
+# part of the four-cycle stop.
 set_max_delay 300 -ignore_clock_latency -from $alarm_source -to $alarm_set
 # the alarm has no hold relation to clk
 set_false_path -hold -from $alarm_source -to $alarm_set
+# The set reaches the first stage through the capture flop's set-to-output arc, which the timer does not follow,
+# so that leg is bounded on the flop's clocked path instead: clock to output and the wire and inverter to the
+# first stage's D within 300 ps, the second part of the four-cycle stop. The clocked path's hold check stays.
+set_max_delay 300 -ignore_clock_latency -from $alarm_capture -to $alarm_first_stage

@@ -337,7 +337,8 @@ in the same way on the final database and writes it out with every budget agains
 A hand-off SDC sources nothing and reads no variable of the flow. It holds both clocks with their uncertainty,
 propagated, the derates (doubled on the memories), the case analysis on ``scan_en``, the ``BUFx2`` driving cell
 and 10 fF load on the ports, and every port budget against its named reference pin. In func mode it also holds
-the 300 ps bound on the alarm with its hold false path. The comments of the block's SDCs are kept, among them the
+the 300 ps bounds on the alarm's net and on the leg from its capture flop to the synchronizer's first stage,
+and the alarm's hold false path. The comments of the block's SDCs are kept, among them the
 written reason of each exception, and a comment gives each reference pin's arrival and the mean at the corner.
 The names are those of ``clutha_hle.v``.
 

@@ -155,7 +155,9 @@ keep nothing in front of them. Ready outputs are registered and fall at the edge
 low.
 
 The sensor alarm is asynchronous and may be of any width. It sets the alarm capture flop asynchronously, and a
-two-flop synchronizer beside the sensor takes the flop's output. The alarm's net is bounded to 0.3 ns. The
+two-flop synchronizer beside the sensor takes the flop's output. The alarm's net is bounded to 0.3 ns, and so is
+the leg from the capture flop to the synchronizer's first stage, with the flop's clock-to-output and the stage's
+setup (Budgets). The
 synchronized level crosses the die to the ingress as an ordinary timed path into the ``req_ready`` register, so
 ``req_ready`` is low from the third edge after the alarm rises. The capture flop is cleared once the
 synchronized level is high and the alarm is low, and its set is blocked while ``scan_en`` is high.
@@ -413,7 +415,8 @@ AXI4-Lite              755 ps input and output delay against ``axi_clk``
 SRAM read              218 ps clock to output plus 10% into a capture flop
 sensor                 configuration inputs 80 ps setup and 25 ps hold, code outputs 190 ps
                        clock to output at SS with 6 fF maximum load
-alarm                  capture flop beside the sensor, input net at most 0.3 ns
+alarm                  capture flop beside the sensor, input net at most 0.3 ns, leg from the capture flop
+                       to the first synchronizer stage at most 0.3 ns with clock-to-output and setup
 latency                at most 13 cycles, planned 11
 throughput             at least 0.95 lookups per cycle
 alarm to stop          at most 4 cycles, planned 3
@@ -424,8 +427,19 @@ IR drop                at most 2% on each supply (14 mV at 0.7 V)
 Port budgets leave the engine 519 ps of the period for a request input to reach its first register, 566 ps
 for the ``req_ready`` register to reach its pin, 471 ps for the result outputs, and 566 ps for ``res_ready``.
 Every request and result port is registered next to its pin, so these paths are one register and a buffer or
-two. The AXI4-Lite ports have 1131 ps of the 1886 ps period. The alarm's worst case is 0.3 ns of net, then
-three edges, below the four cycles of the specification.
+two. The AXI4-Lite ports have 1131 ps of the 1886 ps period.
+
+The alarm's worst case counts every part of its way to the synchronizer's first stage, each within one core
+period at SS with the 28 ps setup uncertainty: the alarm's net to the capture flop's set, at most 300 ps (a bound
+of the func SDC); the flop's set-to-output delay, about 46 ps in the kit's SS Liberty; the leg from the flop
+through an inverter to the first stage's D, which the func SDC bounds with the flop's clock-to-output (about
+57 ps) to at most 300 ps less the first stage's setup (about 29 ps), so at most about 214 ps; and that setup.
+That is at most about 617 ps of the 943 ps period. The first stage therefore takes a rising alarm on the first
+or the second edge after the rise, the second stage on the next edge and the ``req_ready`` register on the one
+after, so ``req_ready`` is low from the third or the fourth edge, within the specification's four cycles. The
+timer follows no set or clear arc, so the set-to-output arc has no check in the flow or in sign-off, and the
+leg is bounded on the flop's clocked path instead; ``make alarm-stop`` times the whole way through the set at
+SS, TT and FF on the layout.
 
 RTL freeze
 ----------

@@ -71,6 +71,16 @@ for mode in shift func; do
     fi
 done
 
+# the alarm's stop through the capture flop's set, and the bound on its leg, at each corner
+for corner in SS TT FF; do
+    if DATABASE=$build_dir/6_final.odb SPEF=$build_dir/6_final.spef CORNER=$corner $openroad_cmd scripts/alarm_stop.tcl \
+        > "$build_dir/own_alarm_stop_$corner.log" 2>&1; then
+        record alarm_stop PASS "$(grep -E '^alarm_stop: stop' "$build_dir/own_alarm_stop_$corner.log" | sed 's/^alarm_stop: stop //')"
+    else
+        record alarm_stop FAIL "$(grep -E '^alarm_stop: FAIL' "$build_dir/own_alarm_stop_$corner.log" | head -1)"
+    fi
+done
+
 # misses not in the pending list fail
 unlisted=0
 while read -r status key detail; do

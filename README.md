@@ -110,9 +110,9 @@ for the rows that name run 023. Release 1.3's development figures are in its own
 | alarm to request stop | at most 4 cycles | 3 | sign-off bench `alarm`, run 021 |
 | size | about 48,000 cells | 48,965 logic cells, 53,982 synthesized cells, 63,279 placed cells with the tree, buffers, hold cells and 992 spares | sign-off size and placement, run 021 |
 | bench on the netlists | every run passes | 24 of 24 items, synthesized and final netlists | sign-off gatesim, run 021 |
-| setup at SS, TT, FF | met, with OCV | +17.5, +44.3, +56.0 ps | sign-off slack, run 021 |
-| hold at SS, TT, FF | met, with OCV | +17.2, +14.6, +8.9 ps | sign-off slack, run 021 |
-| port-register skew | within 5% of the period (47.15 ps) | 23.7 ps at SS, 17.8 ps at TT, 14.9 ps at FF | sign-off clocks, run 021 |
+| setup at SS, TT, FF | met, with OCV | +17.2, +44.1, +55.9 ps | sign-off slack, run 023 |
+| hold at SS, TT, FF | met, with OCV | +17.1, +14.9, +8.5 ps | sign-off slack, run 023 |
+| port-register skew | within 5% of the period (47.15 ps) | 23.2 ps at SS, 17.4 ps at TT, 14.5 ps at FF | sign-off clocks, run 023 |
 | clock-pin slew | at most 60 ps | 42.37 ps at TT | sign-off clocks, run 021 |
 | slew | at most 320 ps | 302.6 ps at SS | sign-off electrical, run 021 |
 | clock insertion, skew | plan: about 300 ps, 60 ps, `axi_clk` within 20 ps of `clk` | `clk` mean 377.6 ps, skew 71.4 ps; `axi_clk` mean 367.0 ps, skew 9.1 ps | own clock report (extracted, SS), run 021 |
@@ -157,6 +157,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make eco-test` | the ECO stage on a build folder without a routed database and on a broken one, both of which must fail |
 | `make clock-report` | insertion delay and skew of each clock tree |
 | `make power-report STAGE=4_cts` | the stage's clock, sequential and combinational power at TT with the workload's activity from a Verilator run of the stage's own netlist, with a breakdown by cell kind and unit (`build/clutha_hle/power_4_cts.txt`); `make power-report-test` shows a missing and an unmatched activity file failing |
+| `make alarm-stop` | the droop alarm's way through its capture flop's set to the synchronizer's first stage, timed with the set arc at SS, TT and FF on the final database (the placed one without wires), and the func SDC's bound on the leg after the set; `make alarm-stop-test` shows a func SDC without that bound and one with it at 400 ps failing |
 | `make check-clocked` | every register of the final database clocked in shift and func mode at SS, TT and FF; `make check-clocked-test` shows the kit's own Liberty leaving the gated registers unclocked in shift mode |
 | `make signoff` | the release from a clean checkout: every stage, the hand-off views, the complete `signoff run --record` (`make signoff-complete`, `SIGNOFF_RECORD=` leaves the record) beside the own checks, the model check, the hand-off check and the pin check, then `signoff run --release` (the sign-off command refuses both in one run) |
 | `make pins-check` | the abstract's pins against release 1.1's (`tests/cases/release_1_1_pins.lef`, written by `scripts/lef_pins.py --extract`); `make pins-check-test` shows a moved pin failing |
@@ -182,7 +183,7 @@ see it fail), the window's three properties as assertions over every bench test 
 and `make properties-test` on three broken copies), the flow through placement, `signoff run --early` on the
 placed database, the floorplan check with its broken-floorplan test (a rule listed in `signoff/own_pending`
 reads OPEN and passes; a listed rule that passes fails), the spare-cell check with its test, the four
-broken copies of the `STATUS` bits failing (`make status-test`), the pin comparison's test and the clock check's test. The sign-off items
+broken copies of the `STATUS` bits failing (`make status-test`), the pin comparison's test, the clock check's test and the alarm check's test (`make alarm-stop-test`). The sign-off items
 run beside the flow, and `build/clutha_hle/ci_times.txt` lists the time of each part. The sign-off run ends SIGNOFF PARTIAL, since
 `mutants` reads OPEN on `tb/pending`'s row (Status, Open), and CI fails on any FAIL.
 
