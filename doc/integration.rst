@@ -3,8 +3,12 @@ Clutha-HLE integration notes
 
 Clutha-HLE is delivered as one flat hard block in ASAP7, to be instantiated once for each table shard. This
 document gives what chip integration needs to place, connect, power and time the block, beyond the ports and
-registers of the interface specification. Its figures come from run 018, the release run, which is signed off
-at ``clutha_hle``.
+registers of the interface specification. The block handed over is release 1.2 (run 023), a metal-only change
+on release 1.1's layout (run 021); release 1.0 (run 018) was placed, clocked and routed anew for release 1.1.
+Each figure below names its run. The tables of clock arrivals and port arcs in the timing models, and the model
+check's agreement and hold optimism, are release 1.0's (run 018), a layout that is not delivered: release 1.2's
+models were checked (run 023) but those tables were not rebuilt from them, and ``make model-tables`` on release
+1.2's views gives them.
 
 Outline and placement
 ---------------------
@@ -51,7 +55,7 @@ clock. Either may be asserted alone.
 
 The timing models give the earliest and latest arrival of each clock inside the block, counted from its pin and
 without derate (``min_clock_tree_path`` and ``max_clock_tree_path``), for the top's tree builder to balance
-against. In run 018 they are (rising edge):
+against. In release 1.0 (run 018, not the delivered layout) they were (rising edge):
 
 ===========  =================  =================  =================
 clock        SS                 TT                 FF
@@ -60,11 +64,11 @@ clock        SS                 TT                 FF
 ``axi_clk``  320.3 to 342.4 ps  233.2 to 249.6 ps  182.3 to 195.8 ps
 ===========  =================  =================  =================
 
-At SS on the extracted route, ``clk`` reaches the block's registers 335.1 to 429.6 ps after its pin (mean 372.2
-ps, so 94.4 ps of skew), and ``axi_clk`` reaches them 360.1 to 367.6 ps after its pin (mean 363.9 ps), in run
-018's own clock report. The registers on port paths lie within 31.4 ps of ``clk``'s mean and 3.8 ps of
-``axi_clk``'s. Sign-off, which times with the SDC's derate, reads 28.6 ps at worst against the 47.15 ps it allows,
-and passes every corner.
+At SS on the extracted route of release 1.2, ``clk`` reaches the block's registers 346.0 to 417.5 ps after its
+pin (mean 378.4 ps, so 71.4 ps of skew), and ``axi_clk`` reaches them 362.1 to 371.2 ps after its pin (mean 367.0
+ps), in run 023's own clock report. The 303 registers on ``clk``'s port paths lie within 26.0 ps of its mean.
+Sign-off, which times with the SDC's derate, reads a port-register skew of 23.2 ps at SS, 17.4 ps at TT and 14.5
+ps at FF against the 47.15 ps it allows (run 023).
 
 Port budgets
 ------------
@@ -92,7 +96,8 @@ clocks run at 10 ns with aligned edges, and ``scan_en`` is high. Every input is 
 output loads 10 fF in the block's timing.
 
 The timing models give the same ports as the top sees them, counted from the clock edge at the block's clock
-pin, with 10 fF on each output and without derate or uncertainty. The worst of each group in run 018:
+pin, with 10 fF on each output and without derate or uncertainty. The worst of each group in release 1.0 (run
+018, not the delivered layout):
 
 ===========================  =====================  ========  ========  ========
 ports                        figure                 SS        TT        FF
@@ -109,19 +114,24 @@ AXI4-Lite outputs            ``axi_clk`` to output  504.4 ps  359.3 ps  275.1 ps
 ===========================  =====================  ========  ========  ========
 
 Holds are long because they count from the clock pin, ahead of the block's insertion delay. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` also have arcs from ``clk`` (at most 463.1 ps at SS in run 018).
+``s_axi_wready`` and ``s_axi_arready`` also have arcs from ``clk`` (at most 463.1 ps at SS in run 018, release
+1.0).
 
-The models carry one clock to output for each output, the latest. The block's earliest arrival is 35.9 ps
-(``res_valid``), 49.7 ps (``req_ready``) and 25.1 ps (``s_axi_rvalid``) sooner than the model at SS, and 14.6,
-23.7 and 11.0 ps sooner at FF (model check, run 018). Hold at a top register that captures a block output is therefore optimistic by as much
-when timed on the models, and the top must keep that margin.
+The models carry one clock to output for each output, the latest. Hold at a top register that captures a block
+output is therefore optimistic when timed on the models, by as much as the block's earliest arrival at that
+output comes before the model's. That difference is known for three outputs of release 1.0 only (model check, run
+018): 35.9 ps for ``res_valid``, 49.7 ps for ``req_ready`` and 25.1 ps for ``s_axi_rvalid`` at SS, and 14.6, 23.7
+and 11.0 ps at FF. It is not given for ``res_data``, the other AXI4-Lite outputs or ``scan_out``, nor for any
+output of release 1.2. Hold at the top on the block's outputs is therefore to be judged by timing the block flat
+with the hand-off netlist, SPEF and SDC (Hand-off constraints), not on the models.
 
 Scan
 ----
 
 Sixteen chains of ASAP7 scan flops run from ``scan_in[n]`` to ``scan_out[n]``, with ``scan_en`` high in shift (10
 ns). The flops have only an inverted output, so a chain of an odd number of flops returns its pattern inverted.
-The alarm capture flop is outside the chains. Run 018's chains:
+The alarm capture flop is outside the chains. Release 1.1's chains, which release 1.2 keeps (the chain list of
+run 026's rebuild of release 1.1's base, with the pins of release 1.1's abstract; run 018's were the same):
 
 =====  ===========  =====  =============  ==================  ===================
 chain  clock        flops  returns        ``scan_in`` x (um)  ``scan_out`` x (um)
@@ -228,8 +238,9 @@ package, the bumps and any top metal comes out of the chip's budget on top of th
 points 2.5 um apart along the strap under it (``signoff/clutha_hle.sources.toml``, written by ``make sources``),
 and only where the pad lies over its strap. The pads of the ``VDD`` row at 7.56 um, the ``VSS`` row at 153.36 um
 and the ``VDD`` pad at (166.86, 72.36) um reach past their straps' ends, so they feed the strap over part of the
-pad only. Sign-off's drop on run 018 was 1.11% (7.76 mV, at the east two-port macro) on ``VDD``, 1.09% (7.61 mV,
-at the west two-port macro) on ``VSS`` and 0.49% (3.43 mV) on ``VDD_SENSOR``.
+pad only. Sign-off's drop on release 1.2 (run 023) was 1.11% on ``VDD``, 1.09% on ``VSS`` and 0.49% on
+``VDD_SENSOR``. Release 1.0 (run 018) read the same percentages, 7.76 mV at the east two-port macro on ``VDD``,
+7.61 mV at the west two-port macro on ``VSS`` and 3.43 mV on ``VDD_SENSOR``; run 023's places were not recorded.
 
 The floorplan gives each supply a port of its own net, ``VDD``, ``VSS`` and ``VDD_SENSOR``, whose pins are the
 net's M9 straps (34, 35 and 2 shapes; the ``VSS`` straps are joined across the sensor). The DEF and the GDS
@@ -321,7 +332,8 @@ The model check times six arcs of each model in a top of its own and compares th
 netlist and SPEF at the same corner, without derate or uncertainty on either side. Each arc must agree within 2
 ps, or within 1% where that is more. The arcs are the setup of ``req_valid``, the hold of ``req_data[78]``, the
 clock to output of ``res_valid`` and ``req_ready``, the setup of ``s_axi_wvalid`` and the clock to output of
-``s_axi_rvalid``. In run 018 every arc agreed within 0.8 ps at every corner. In run 006 the FF model checked as
+``s_axi_rvalid``. Release 1.2's models passed at SS, TT and FF (run 023); in release 1.0 (run 018) every arc
+agreed within 0.8 ps at every corner. In run 006 the FF model checked as
 SS failed on all six, by 41.9 to 281.0 ps (``make model-check-test``).
 
 Hand-off constraints
@@ -371,8 +383,10 @@ cell                        instances  use
 Sign-off
 --------
 
-Run 018's complete sign-off passes every check in func and shift mode at SS, TT and FF, with nothing on the
-pending list: setup +12.6 ps and hold +3.9 ps at worst, port-register skew 28.6 ps, clock-pin slew 27.47 ps and
-slew 289.2 ps at worst, and static drop under 1.2% on each supply. Timing through the SRAMs rests on their
+Release 1.2's complete sign-off (run 023) passes every check in func and shift mode at SS, TT and FF, with
+nothing on the pending list, and its release bars pass: setup +17.2 ps (SS) and hold +8.5 ps (FF) at worst,
+port-register skew 23.2 ps, clock-pin slew 42.37 ps at TT, slew 302.6 ps at worst, and static drop under 1.2% on
+each supply. Its func SDC bounds the alarm's net but not the leg from the capture flop to the synchronizer's first
+stage, which the current func SDC also bounds (the plan, Budgets). Timing through the SRAMs rests on their
 typical-only views, and the sensor's TT and FF views are assumed (``doc/sensor.rst``), so those paths are
 estimates.
