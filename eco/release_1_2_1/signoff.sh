@@ -13,10 +13,10 @@
 #      base against its fingerprint, then release 1.2's metal-only change (make patch), all at 8 threads as run
 #      023 was made
 #   2. the mended func SDC copied over the clone's
-#   3. the hand-off views from it and the abstract's pins against the base's
-#   4. the complete sign-off with the record, beside the own checks, the layer count, the model check and the
-#      hand-off check, then the release bars
-#   5. the alarm's stop through the capture flop's set at SS, TT and FF (scripts/alarm_stop.tcl of this checkout)
+#   3. the complete sign-off with the record, and beside it the hand-off views, the abstract's pins against the
+#      base's, the own checks, the layer count, the model check, the hand-off check, the model tables and the
+#      alarm's stop through the capture flop's set at SS, TT and FF (scripts/alarm_stop.tcl of this checkout)
+#   4. the release bars, once the record is written
 set -uo pipefail
 
 release_commit=81fa23d
@@ -59,20 +59,20 @@ step "the func SDC of $main"
 cp "$main/constraints/${design}_func.sdc" constraints/${design}_func.sdc || exit 1
 git diff --stat -- constraints/ | tail -1
 
-# 3. views and the abstract's pins
+# 3. the complete sign-off with the record, started first; the views, the abstract's pins, the own checks, the
+# layer count, the model check, the hand-off check and the alarm's stop run beside it
+step "sign-off with the record"
+signoff run signoff/${design}_eco.toml -D build=$eco_dir -D base=$base_dir --record --out build/signoff/${design}_eco \
+    > "$log/signoff.log" 2>&1 &
+record_job=$!
 step "views"
-"${eco_make[@]}" views > "$log/views.log" 2>&1 || { tail -20 "$log/views.log"; echo "release_1_2_1: FAIL, views"; exit 1; }
+"${eco_make[@]}" views > "$log/views.log" 2>&1 || { tail -20 "$log/views.log"; echo "release_1_2_1: FAIL, views"; status=1; }
 mkdir -p $eco_dir/base_abstract/views && ln -sfn "$(pwd)/$base_dir/6_final.odb" $eco_dir/base_abstract/6_final.odb
 BUILD_DIR=$eco_dir/base_abstract "${openroad_cmd[@]}" flow/stages/abstract.tcl > "$log/base_abstract.log" 2>&1 \
     || { echo "release_1_2_1: FAIL, the base's abstract"; status=1; }
 python3 scripts/lef_pins.py $eco_dir/base_abstract/views/$design.lef $eco_dir/views/$design.lef | tee "$log/lef_pins.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
-
-# 4. sign-off with the record, the own checks beside it, then the release bars
-step "sign-off with the record"
-signoff run signoff/${design}_eco.toml -D build=$eco_dir -D base=$base_dir --record --out build/signoff/${design}_eco \
-    > "$log/signoff.log" 2>&1 &
-record_job=$!
+step "own checks"
 BUILD_DIR=$eco_dir FLOORPLAN_DATABASE=$base_dir/5_eco.odb DESIGN_JSON=$eco_dir/design.json \
     SPARE_PATCH=eco/release_1_2/patch.csv SPARE_PLAN=$base_dir/3_place_spares.csv SPARE_LIST=$eco_dir/6_final_spares.csv \
     scripts/own_checks.sh > "$log/own_checks.log" 2>&1 || { echo "release_1_2_1: FAIL, own checks"; status=1; }
@@ -82,9 +82,21 @@ python3 -c 'import sys; nets = open(sys.argv[1]).readline().split(":", 2)[2].spl
 extra = sorted(set(nets) - set(touched)); print("patch-layers:", "PASS, only touched nets changed" if not extra else "FAIL, untouched nets changed: " + " ".join(extra)); \
 sys.exit(1 if extra else 0)' $eco_dir/layers.txt $eco_dir/7_eco_touched.txt | tee "$log/layers.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+step "model and hand-off checks"
 "${eco_make[@]}" model-check > "$log/model_check.log" 2>&1 || { echo "release_1_2_1: FAIL, model check"; status=1; }
 "${eco_make[@]}" handoff-check > "$log/handoff_check.log" 2>&1 || { echo "release_1_2_1: FAIL, hand-off check"; status=1; }
 "${eco_make[@]}" model-tables > "$log/model_tables.log" 2>&1 || { echo "release_1_2_1: FAIL, model tables"; status=1; }
+# the alarm's stop through the set, from this checkout's script on the changed block
+step "alarm stop"
+for corner in SS TT FF; do
+    (cd "$main" && DATABASE="$dir/$eco_dir/6_final.odb" SPEF="$dir/$eco_dir/6_final.spef" CORNER=$corner \
+        "${openroad_cmd[@]}" scripts/alarm_stop.tcl) > "$log/alarm_stop_$corner.log" 2>&1 || status=1
+    grep -E '^alarm_stop:' "$log/alarm_stop_$corner.log" || { echo "release_1_2_1: FAIL, alarm stop $corner gave no result"; status=1; }
+done
+grep -h -E '^(model_check|handoff_check): ' "$log/model_check.log" "$log/handoff_check.log"
+
+# 4. the complete sign-off's verdict, then the release bars
+step "waiting for the sign-off"
 wait $record_job || status=1
 grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' "$log/signoff.log" | grep -v '^ '
 grep -q '^SIGNOFF PASS' "$log/signoff.log" || { echo "release_1_2_1: FAIL, the complete sign-off did not pass"; status=1; }
@@ -93,14 +105,6 @@ signoff run signoff/${design}_eco.toml -D build=$eco_dir -D base=$base_dir --rel
     > "$log/signoff_release.log" 2>&1 || status=1
 grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)? *[a-z]|^SIGNOFF' "$log/signoff_release.log" | grep -v '^ '
 grep -q '^SIGNOFF PASS' "$log/signoff_release.log" || { echo "release_1_2_1: FAIL, the release bars did not pass"; status=1; }
-
-# 5. the alarm's stop through the set, from this checkout's script on the changed block
-step "alarm stop"
-for corner in SS TT FF; do
-    (cd "$main" && DATABASE="$dir/$eco_dir/6_final.odb" SPEF="$dir/$eco_dir/6_final.spef" CORNER=$corner \
-        "${openroad_cmd[@]}" scripts/alarm_stop.tcl) > "$log/alarm_stop_$corner.log" 2>&1 || status=1
-    grep -E '^alarm_stop:' "$log/alarm_stop_$corner.log" || { echo "release_1_2_1: FAIL, alarm stop $corner gave no result"; status=1; }
-done
 
 cat $eco_dir/own_checks.txt
 step "done, status $status"
