@@ -56,6 +56,8 @@ The base's stages matched run 023's to the figure as far as they ran::
     cts: after repair at FF, setup wns 54.9 tns 0.0 ps, hold wns 11.7 tns 0.0 ps
     route: global route repaired at SS, setup wns 2.2 tns 0.0 ps, hold wns 21.9 tns 0.0 ps
     route: global route repaired at FF, setup wns 52.3 tns 0.0 ps, hold wns 8.5 tns 0.0 ps
+    eco: round 0 (5_route.odb), setup wns -12.0 tns -12.0 ps at SS, hold wns 9.6 ps at SS and -15.2 ps at FF,
+         3 slew 0 cap 0 fanout violations, 0 cells added, 1 router markers, 27 misses, 2.9 min
 
 ``scripts/alarm_stop.tcl`` read ``5_route.odb`` with the ECO stage's extraction of it (``5_eco_round0.spef``),
 once with release 1.2's func SDC and once at each corner with the mended one:

@@ -95,4 +95,5 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 025   route    -51.7     -420.8     -5.6     0         0        vt, extracted         ``025_release_1_3_development.rst``
 025   eco      +1.9      0          +1.6     0         0        vt, one round         ``025_release_1_3_development.rst``
 025   final    +1.9      0          +1.6     0         0        vt, sign-off slack    ``025_release_1_3_development.rst``
+026   route    -12.0     -12.0      -15.2    0         1        round 0 as run 023    ``026_release_1_2_1.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================
