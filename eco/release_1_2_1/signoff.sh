@@ -22,13 +22,16 @@ set -uo pipefail
 release_commit=81fa23d
 threads=8
 main=$(cd "$(dirname "$0")/../.." && pwd)
-dir=${1:?usage: eco/release_1_2_1/signoff.sh DIR}
+dir=$(realpath -m "${1:?usage: eco/release_1_2_1/signoff.sh DIR}")
 
 if [ ! -d "$dir/.git" ]; then
     git clone -q "$main" "$dir" || exit 1
 fi
 cd "$dir" || exit 1
+# a clone reused after an earlier run holds the mended SDC, which would make every stage run again
+git checkout -q -f "$release_commit" -- constraints/ || exit 1
 git checkout -q "$release_commit" || exit 1
+[ -z "$(git status --porcelain --untracked-files=no)" ] || { echo "release_1_2_1: $dir has changed files"; exit 1; }
 [ -L build ] || { echo "release_1_2_1: $dir/build is not a link to a build folder of its own"; exit 1; }
 log=build/release_1_2_1
 mkdir -p "$log"
