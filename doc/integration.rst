@@ -240,7 +240,8 @@ and only where the pad lies over its strap. The pads of the ``VDD`` row at 7.56 
 and the ``VDD`` pad at (166.86, 72.36) um reach past their straps' ends, so they feed the strap over part of the
 pad only. Sign-off's drop on release 1.2 (run 023) was 1.11% on ``VDD``, 1.09% on ``VSS`` and 0.49% on
 ``VDD_SENSOR``. Release 1.0 (run 018) read the same percentages, 7.76 mV at the east two-port macro on ``VDD``,
-7.61 mV at the west two-port macro on ``VSS`` and 3.43 mV on ``VDD_SENSOR``; run 023's places were not recorded.
+7.61 mV at the west two-port macro on ``VSS`` and 3.43 mV on ``VDD_SENSOR``; run 023's record does not give
+where its drop is worst.
 
 The floorplan gives each supply a port of its own net, ``VDD``, ``VSS`` and ``VDD_SENSOR``, whose pins are the
 net's M9 straps (34, 35 and 2 shapes; the ``VSS`` straps are joined across the sensor). The DEF and the GDS
@@ -349,8 +350,9 @@ in the same way on the final database and writes it out with every budget agains
 A hand-off SDC sources nothing and reads no variable of the flow. It holds both clocks with their uncertainty,
 propagated, the derates (doubled on the memories), the case analysis on ``scan_en``, the ``BUFx2`` driving cell
 and 10 fF load on the ports, and every port budget against its named reference pin. In func mode it also holds
-the 300 ps bounds on the alarm's net and on the leg from its capture flop to the synchronizer's first stage,
-and the alarm's hold false path. The comments of the block's SDCs are kept, among them the
+the 300 ps bound on the alarm's net with its hold false path, and, when written from the current func SDC, the
+300 ps bound on the leg from the alarm's capture flop to the synchronizer's first stage, which release 1.2's
+hand-off SDCs do not hold. The comments of the block's SDCs are kept, among them the
 written reason of each exception, and a comment gives each reference pin's arrival and the mean at the corner.
 The names are those of ``clutha_hle.v``.
 
@@ -388,5 +390,5 @@ nothing on the pending list, and its release bars pass: setup +17.2 ps (SS) and 
 port-register skew 23.2 ps, clock-pin slew 42.37 ps at TT, slew 302.6 ps at worst, and static drop under 1.2% on
 each supply. Its func SDC bounds the alarm's net but not the leg from the capture flop to the synchronizer's first
 stage, which the current func SDC also bounds (the plan, Budgets). Timing through the SRAMs rests on their
-typical-only views, and the sensor's TT and FF views are assumed (``doc/sensor.rst``), so those paths are
+typical-only views, and the sensor's TT and FF views are assumed (Thermal and droop monitor views), so those paths are
 estimates.

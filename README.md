@@ -102,7 +102,7 @@ mainline's `make` builds release 1.3.
 
 Release 1.2 (run 023, record `runs/023_release_1_2.rst`) is a metal-only change on release 1.1's spare cells.
 A write of `STATUS` bit 4 clears `alarm_seen` only while the synchronized alarm is low, and `STATUS` bit 5
-`overflow_seen` is set on the edge at which `OVERFLOW_COUNT` counts an overflow result (doc/interface.rst,
+`overflow_seen` is set on the edge at which `OVERFLOW_COUNT` counts an overflow result (the interface specification,
 Register map and Droop alarm). Run 023 rebuilt release 1.1's base from empty with every stage database equal to
 run 021's, patched ten spares of cluster `north3` and 24 nets on M2 to M4, and signed the changed block off:
 setup +17.2, +44.1 and +55.9 ps and hold +17.1, +14.9 and +8.5 ps at SS, TT and FF, 160.65 mW, mutants 26 of
@@ -185,7 +185,7 @@ OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The platf
 | `make views` | the hand-off views in `build/clutha_hle/views/`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, resolved SDCs for each mode and corner, the sensor's views and the spare-cell list, under one checksums file |
 | `make handoff-check` | the hand-off set timed alone (its netlist, SPEF, resolved SDCs and Liberty) against the block with its own constraints, in both modes at SS, TT and FF; `make handoff-check-test` shows two broken SDCs failing |
 | `make model-check` | each timing model against the block on its netlist and SPEF (`make model-check-test` shows a model of the wrong corner failing) |
-| `make model-tables` | the clock and port tables of `doc/integration.rst`, read from the timing models |
+| `make model-tables` | the clock and port tables of the integration notes (Clocks and resets, Port budgets), read from the timing models |
 | `make properties` | every bench test and the stress run on the RTL with the window's properties bound in as assertions (Verilator); `make properties-test` shows each assertion firing on a broken copy |
 | `make formal` | the window's properties in SymbiYosys: bounded run, reach, and a broken copy; `make formal-prove` the unbounded attempt (undecided, see `runs/mutants.rst`) |
 | `make ci` | the test command (below) |
