@@ -3,12 +3,13 @@ Clutha-HLE integration notes
 
 Clutha-HLE is delivered as one flat hard block in ASAP7, to be instantiated once for each table shard. This
 document gives what chip integration needs to place, connect, power and time the block, beyond the ports and
-registers of the interface specification. The block handed over is release 1.2 (run 023), a metal-only change
-on release 1.1's layout (run 021); release 1.0 (run 018) was placed, clocked and routed anew for release 1.1.
-Each figure below names its run. The tables of clock arrivals and port arcs in the timing models, and the model
-check's agreement and hold optimism, are release 1.0's (run 018), a layout that is not delivered: release 1.2's
-models were checked (run 023) but those tables were not rebuilt from them, and ``make model-tables`` on release
-1.2's views gives them.
+registers of the interface specification. The block handed over is release 1.2.1 (run 026): the layout of release
+1.2 (run 023), a metal-only change on release 1.1's layout (run 021), with the func SDC that also bounds the
+alarm's leg from its capture flop to the synchronizer, so that its masks are release 1.2's and its func-mode
+hand-off SDCs are new. Release 1.0 (run 018) was placed, clocked and routed anew for release 1.1. Each figure
+below names its run. The tables of clock arrivals and port arcs in the timing models, and the model check's
+agreement and hold optimism, are release 1.2.1's (run 026, ``make model-tables`` and the model check on its
+views).
 
 Outline and placement
 ---------------------
@@ -55,13 +56,13 @@ clock. Either may be asserted alone.
 
 The timing models give the earliest and latest arrival of each clock inside the block, counted from its pin and
 without derate (``min_clock_tree_path`` and ``max_clock_tree_path``), for the top's tree builder to balance
-against. In release 1.0 (run 018, not the delivered layout) they were (rising edge):
+against. In release 1.2.1 (run 026) they are (rising edge):
 
 ===========  =================  =================  =================
 clock        SS                 TT                 FF
 ===========  =================  =================  =================
-``clk``      261.2 to 393.3 ps  202.0 to 309.3 ps  168.6 to 272.0 ps
-``axi_clk``  320.3 to 342.4 ps  233.2 to 249.6 ps  182.3 to 195.8 ps
+``clk``      243.9 to 381.8 ps  188.9 to 293.9 ps  157.5 to 250.5 ps
+``axi_clk``  323.2 to 346.7 ps  234.9 to 252.9 ps  183.3 to 198.4 ps
 ===========  =================  =================  =================
 
 At SS on the extracted route of release 1.2, ``clk`` reaches the block's registers 346.0 to 417.5 ps after its
@@ -96,34 +97,34 @@ clocks run at 10 ns with aligned edges, and ``scan_en`` is high. Every input is 
 output loads 10 fF in the block's timing.
 
 The timing models give the same ports as the top sees them, counted from the clock edge at the block's clock
-pin, with 10 fF on each output and without derate or uncertainty. The worst of each group in release 1.0 (run
-018, not the delivered layout):
+pin, with 10 fF on each output and without derate or uncertainty. The worst of each group in release 1.2.1
+(run 026):
 
 ===========================  =====================  ========  ========  ========
 ports                        figure                 SS        TT        FF
 ===========================  =====================  ========  ========  ========
-``req_valid``, ``req_data``  setup to ``clk``       29.3 ps   -1.6 ps   -16.4 ps
-``req_valid``, ``req_data``  hold to ``clk``        238.9 ps  192.8 ps  167.6 ps
-``req_ready``                ``clk`` to output      540.4 ps  403.4 ps  328.2 ps
-``res_valid``, ``res_data``  ``clk`` to output      533.4 ps  392.3 ps  312.5 ps
-``res_ready``                setup to ``clk``       94.9 ps   63.5 ps   51.6 ps
-``res_ready``                hold to ``clk``        222.8 ps  176.9 ps  152.4 ps
-AXI4-Lite inputs             setup to ``axi_clk``   71.0 ps   42.8 ps   30.4 ps
-AXI4-Lite inputs             hold to ``axi_clk``    248.4 ps  181.7 ps  145.1 ps
-AXI4-Lite outputs            ``axi_clk`` to output  504.4 ps  359.3 ps  275.1 ps
+``req_valid``, ``req_data``  setup to ``clk``       33.7 ps   2.9 ps    -12.3 ps
+``req_valid``, ``req_data``  hold to ``clk``        212.7 ps  173.5 ps  151.6 ps
+``req_ready``                ``clk`` to output      521.5 ps  382.6 ps  306.6 ps
+``res_valid``, ``res_data``  ``clk`` to output      555.7 ps  410.1 ps  327.7 ps
+``res_ready``                setup to ``clk``       104.2 ps  74.9 ps   65.3 ps
+``res_ready``                hold to ``clk``        237.8 ps  188.6 ps  162.9 ps
+AXI4-Lite inputs             setup to ``axi_clk``   77.1 ps   47.4 ps   35.1 ps
+AXI4-Lite inputs             hold to ``axi_clk``    250.7 ps  183.3 ps  146.4 ps
+AXI4-Lite outputs            ``axi_clk`` to output  500.7 ps  356.1 ps  273.2 ps
+AXI4-Lite ready outputs      ``clk`` to output      468.9 ps  352.5 ps  288.1 ps
 ===========================  =====================  ========  ========  ========
 
-Holds are long because they count from the clock pin, ahead of the block's insertion delay. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` also have arcs from ``clk`` (at most 463.1 ps at SS in run 018, release
-1.0).
+Holds are long because they count from the clock pin, ahead of the block's insertion delay. The ready outputs
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` have arcs from ``clk`` as well as from ``axi_clk``.
 
 The models carry one clock to output for each output, the latest. Hold at a top register that captures a block
 output is therefore optimistic when timed on the models, by as much as the block's earliest arrival at that
-output comes before the model's. That difference is known for three outputs of release 1.0 only (model check, run
-018): 35.9 ps for ``res_valid``, 49.7 ps for ``req_ready`` and 25.1 ps for ``s_axi_rvalid`` at SS, and 14.6, 23.7
-and 11.0 ps at FF. It is not given for ``res_data``, the other AXI4-Lite outputs or ``scan_out``, nor for any
-output of release 1.2. Hold at the top on the block's outputs is therefore to be judged by timing the block flat
-with the hand-off netlist, SPEF and SDC (Hand-off constraints), not on the models.
+output comes before the model's. The model check gives that difference for three outputs of release 1.2.1 (run
+026): 36.1 ps for ``res_valid``, 45.6 ps for ``req_ready`` and 24.9 ps for ``s_axi_rvalid`` at SS, 22.5, 27.1 and
+15.8 ps at TT, and 15.3, 20.2 and 10.7 ps at FF. It is not given for ``res_data``, the other AXI4-Lite outputs or
+``scan_out``. Hold at the top on the block's outputs is therefore to be judged by timing the block flat with the
+hand-off netlist, SPEF and SDC (Hand-off constraints), not on the models.
 
 Scan
 ----
@@ -333,8 +334,8 @@ The model check times six arcs of each model in a top of its own and compares th
 netlist and SPEF at the same corner, without derate or uncertainty on either side. Each arc must agree within 2
 ps, or within 1% where that is more. The arcs are the setup of ``req_valid``, the hold of ``req_data[78]``, the
 clock to output of ``res_valid`` and ``req_ready``, the setup of ``s_axi_wvalid`` and the clock to output of
-``s_axi_rvalid``. Release 1.2's models passed at SS, TT and FF (run 023); in release 1.0 (run 018) every arc
-agreed within 0.8 ps at every corner. In run 006 the FF model checked as
+``s_axi_rvalid``. Release 1.2.1's models passed at SS, TT and FF, every arc within 0.7 ps (run 026), as
+release 1.2's did (run 023); in release 1.0 (run 018) every arc agreed within 0.8 ps at every corner. In run 006 the FF model checked as
 SS failed on all six, by 41.9 to 281.0 ps (``make model-check-test``).
 
 Hand-off constraints
@@ -350,9 +351,9 @@ in the same way on the final database and writes it out with every budget agains
 A hand-off SDC sources nothing and reads no variable of the flow. It holds both clocks with their uncertainty,
 propagated, the derates (doubled on the memories), the case analysis on ``scan_en``, the ``BUFx2`` driving cell
 and 10 fF load on the ports, and every port budget against its named reference pin. In func mode it also holds
-the 300 ps bound on the alarm's net with its hold false path, and, when written from the current func SDC, the
-300 ps bound on the leg from the alarm's capture flop to the synchronizer's first stage, which release 1.2's
-hand-off SDCs do not hold. The comments of the block's SDCs are kept, among them the
+the 300 ps bound on the alarm's net with its hold false path, and the 300 ps bound on the leg from the alarm's
+capture flop to the synchronizer's first stage. Release 1.2.1's hand-off SDCs hold both (run 026); release 1.2's
+hold only the first. The comments of the block's SDCs are kept, among them the
 written reason of each exception, and a comment gives each reference pin's arrival and the mean at the corner.
 The names are those of ``clutha_hle.v``.
 
@@ -385,10 +386,11 @@ cell                        instances  use
 Sign-off
 --------
 
-Release 1.2's complete sign-off (run 023) passes every check in func and shift mode at SS, TT and FF, with
-nothing on the pending list, and its release bars pass: setup +17.2 ps (SS) and hold +8.5 ps (FF) at worst,
-port-register skew 23.2 ps, clock-pin slew 42.37 ps at TT, slew 302.6 ps at worst, and static drop under 1.2% on
-each supply. Its func SDC bounds the alarm's net but not the leg from the capture flop to the synchronizer's first
-stage, which the current func SDC also bounds (the plan, Budgets). Timing through the SRAMs rests on their
+Release 1.2.1's complete sign-off (run 026) passes every check in func and shift mode at SS, TT and FF, with
+nothing on the pending list, and its release bars ran after it: setup +17.2 ps (SS) and hold +8.5 ps
+(FF) at worst, port-register skew 23.2 ps, clock-pin slew 42.37 ps at TT, and static drop under 1.2% on each
+supply, as release 1.2's (run 023). Its func SDC bounds the alarm's net and the leg from the capture flop to the
+synchronizer's first stage (the plan, Budgets), whose slack is 69.2 ps at SS and 191.6 ps at FF (run 026); its
+hand-off check passes every mode and corner with every endpoint slack equal. Timing through the SRAMs rests on their
 typical-only views, and the sensor's TT and FF views are assumed (Thermal and droop monitor views), so those paths are
 estimates.

@@ -7,8 +7,8 @@ clutha_hle,bench_repeat_lookups_per_cycle,1
 clutha_hle,cell_area_um2,10288
 clutha_hle,core_area_um2,49723.6
 clutha_hle,die_area_um2,51790.5
-clutha_hle,excepted_endpoints,2
-clutha_hle,exceptions,4
+clutha_hle,excepted_endpoints,3
+clutha_hle,exceptions,5
 clutha_hle,hold_slack_ns,0.008513
 clutha_hle,max_delays_ns,0.3
 clutha_hle,period_ns,0.943

@@ -96,4 +96,7 @@ run   reached  WNS (ps)  TNS (ps)   hold     overflow  DRC      area            
 025   eco      +1.9      0          +1.6     0         0        vt, one round         ``025_release_1_3_development.rst``
 025   final    +1.9      0          +1.6     0         0        vt, sign-off slack    ``025_release_1_3_development.rst``
 026   route    -12.0     -12.0      -15.2    0         1        round 0 as run 023    ``026_release_1_2_1.rst``
+026   eco      +20.4     0          +8.9     0         0        round 2, as run 023   ``026_release_1_2_1.rst``
+026   patch    +17.2     0          +8.5     0         0        24 nets, as run 023   ``026_release_1_2_1.rst``
+026   signoff  +17.2     0          +8.5     0         0        SIGNOFF PASS, 1.2.1   ``026_release_1_2_1.rst``
 ====  =======  ========  =========  =======  ========  =======  ====================  ===========================

@@ -18,17 +18,18 @@ carries release 1.2's change to `STATUS` and, from release 1.3, the clock gates 
 
 ## Status
 
-**Release 1.2 is the signed-off release**, at `clutha_hle` by run 023 (Releases, below), and the targets table
-gives its figures. **Release 1.3 is in development and is not signed off**; its release run has not been made.
+**Release 1.2.1 is the signed-off release**: release 1.2's block (run 023's layout, rebuilt by run 026 equal to
+it at every stage) signed off again under the func SDC that bounds the alarm's leg, SIGNOFF PASS by run 026
+(Releases, below). The targets table gives its figures. **Release 1.3 is in development and is not signed
+off**; its release run has not been made.
 
 The droop alarm's four-cycle stop also rests on the leg from the alarm's capture flop to the synchronizer's first
 stage, which the timer does not reach through the flop's set arc and which release 1.2's func SDC leaves
 unbounded. The func SDC now bounds that leg to 300 ps with the flop's clock to output and the stage's setup (the
-plan, Budgets; commit `3f7d0da`), and `make alarm-stop` times the whole way through the set. On release 1.2's layout as
-far as run 026 rebuilt it in this session (the base's detailed route, ahead of its ECO stage) the leg meets the
-bound with 69.0 ps to spare at SS, and the stop takes 340.9 ps of the 943 ps period. Release 1.2's final
-database has not been timed yet, and release 1.2 has not been signed off under the mended SDC (release 1.2.1,
-`eco/release_1_2_1/signoff.sh`; run 026's record, Open).
+plan, Budgets; commit `3f7d0da`), and `make alarm-stop` times the whole way through the set. On release 1.2's
+final database (run 026) the leg meets the bound with 69.2, 149.6 and 191.6 ps to spare at SS, TT and FF, and
+the stop takes 341.4 ps of the 943 ps period at SS, so the layout needed no repair; release 1.2.1 is that
+layout with the mended SDC and its hand-off SDCs, signed off (run 026's record).
 
 Release 1.3 rebuilds every base layer of the block to lower the power of its standard cells at the workload
 (the specification's `cell_power_mw`, at most 28.0 mW; release 1.2 draws 31.63 mW, run 023), while the pins,
@@ -60,10 +61,6 @@ outline, macro places, power grid, modes, latency, rate and alarm figure stay re
 
 Open:
 
-- The alarm leg's bound on release 1.2's final database and release 1.2's sign-off under the mended func SDC
-  (release 1.2.1): `eco/release_1_2_1/signoff.sh DIR` from commit `3f7d0da` or later rebuilds release 1.2 at
-  `81fa23d` (run 026 took 4 hours to the end of the detailed route, with the ECO stage, the final stage, the change and the sign-off still to come), times the leg at SS, TT and FF and signs the block off; run
-  026 reached the base's detailed route and ECO stage in this session.
 - Release 1.3's development figures above (run 025, `vt`) were made under the func SDC before the leg's bound.
 - The release run has not been made, so release 1.3 has no signed-off figures: `cell_power_mw`, timing at SS,
   TT and FF, the hand-off views, the hand-off and model checks and the own checks on its final database are
@@ -90,13 +87,15 @@ Open:
 | 1.0 | `b196185` | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
 | 1.1 | `27d1c1a` (flow), `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
 | 1.2 | `3d1c3f7` (flow and change), `69da70a` (the `make signoff` rule), `7293551` (run 023's record and figures) | run 023, SIGNOFF PASS under the release bars | a metal-only change on ten spares of cluster `north3`: `STATUS.alarm_seen`'s clear guarded by the alarm level and the new `STATUS.overflow_seen`; masks M2 to M4 and V1 to V3 only |
+| 1.2.1 | `81fa23d` (layout, as release 1.2) with the func SDC of `ca04f93`; `eco/release_1_2_1/signoff.sh` | run 026, SIGNOFF PASS (the complete run with the record; the release bars ran after it, run 026's record) | release 1.2's block under the func SDC that bounds the alarm's leg from its capture flop to the synchronizer (300 ps); no mask changes, the hand-off SDCs of func mode do |
 | 1.3 | in development (mainline) | none yet | standard-cell power recovery on a new base: 193 clock gates and threshold recovery; every mask changes, the pins do not |
 
-A release is built from its commit. Release 1.2 signed off again under the mended func SDC (release 1.2.1,
-not yet made): `eco/release_1_2_1/signoff.sh DIR` from commit `3f7d0da` or later, which clones `81fa23d` into
-DIR, builds release 1.2 there and signs it off with that commit's func SDC; it is outside `make ci` and
-`make signoff`. Release 1.2: a clone of `81fa23d` and `make signoff` (release 1.1's base, the
-comparisons with run 021, the change and both sign-off runs, about 4 h 40 min). Release 1.1: a clone of `27d1c1a`
+A release is built from its commit. Release 1.2.1: `eco/release_1_2_1/signoff.sh DIR` from commit `ca04f93`
+or later, which clones `81fa23d` into DIR, builds release 1.2 there, signs it off with the calling checkout's
+func SDC and writes the record in the clone (run 026: about 9 h 30 min on this machine over two sessions, of
+which the base's detailed route took 2 h 3 min and the ECO stage's rounds 3 h 10 min); it is outside `make ci`
+and `make signoff`. Release 1.2: a clone of `81fa23d` and `make signoff` (release 1.1's base, the comparisons
+with run 021, the change and both sign-off runs, about 4 h 40 min in run 023). Release 1.1: a clone of `27d1c1a`
 and `make signoff`, as run 021 was made. From the fold of release 1.2's source patch on (commit `bfbae11`), the
 mainline's `make` builds release 1.3.
 
@@ -117,8 +116,10 @@ Release 1.0 was signed off by run 018.
 
 ## Targets
 
-The signed-off figures are release 1.1's run 021 (commit `27d1c1a`), which release 1.2's run 023 keeps but
-for the rows that name run 023. Release 1.3's development figures are in its own rows and in Status.
+The signed-off figures are release 1.1's run 021 (commit `27d1c1a`), which release 1.2's run 023 (commit
+`81fa23d`) keeps but for the rows that name run 023, and which release 1.2.1's run 026 (the layout of `81fa23d`,
+the func SDC of `ca04f93`) keeps figure for figure but for the row that names run 026. Release 1.3's development
+figures are in its own rows and in Status.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -146,7 +147,7 @@ for the rows that name run 023. Release 1.3's development figures are in its own
 | sensor configuration inputs (12) | met at SS and FF | setup slack 563.8 ps (SS), 727.1 ps (FF); hold slack 90.5 ps (SS), 35.6 ps (FF), both `configuration[8]` | sign-off timing tables (func), run 021 (FF is an estimate: assumed sensor view) |
 | sensor code outputs (19) | met at SS and FF | setup slack 605.2 ps (SS), 755.5 ps (FF); hold slack 122.9 ps (SS), 48.7 ps (FF) | as above |
 | alarm to its capture flop | at most 300 ps | slack 201.3 ps (SS), 226.2 ps (TT), 243.1 ps (FF) | sign-off slack rows, run 021 |
-| capture flop to the first synchronizer stage, with clock to output and setup | at most 300 ps (func SDC, the plan's Budgets) | slack 69.0 ps (SS), 149.4 ps (TT), 191.4 ps (FF) on release 1.2's base after detailed route, not its final database; the whole stop through the set 340.9 ps of 943 ps at SS | `make alarm-stop` (own check), run 026; not signed off |
+| capture flop to the first synchronizer stage, with clock to output and setup | at most 300 ps (func SDC, the plan's Budgets) | slack 69.2 ps (SS), 149.6 ps (TT), 191.6 ps (FF) on release 1.2.1's final database; the whole stop through the set 341.4 ps of 943 ps at SS | `make alarm-stop` (own check), run 026; sign-off's `setup/func/FF` reads the same 191.6 ps (run 026) |
 
 Figures that rest on the SRAMs' typical-only timing views, or on the sensor's assumed TT and FF views, are
 estimates.
