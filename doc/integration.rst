@@ -387,7 +387,7 @@ Sign-off
 --------
 
 Release 1.2.1's complete sign-off (run 026) passes every check in func and shift mode at SS, TT and FF, with
-nothing on the pending list, and its release bars ran after it: setup +17.2 ps (SS) and hold +8.5 ps
+nothing on the pending list, and its release bars pass: setup +17.2 ps (SS) and hold +8.5 ps
 (FF) at worst, port-register skew 23.2 ps, clock-pin slew 42.37 ps at TT, and static drop under 1.2% on each
 supply, as release 1.2's (run 023). Its func SDC bounds the alarm's net and the leg from the capture flop to the
 synchronizer's first stage (the plan, Budgets), whose slack is 69.2 ps at SS and 191.6 ps at FF (run 026); its

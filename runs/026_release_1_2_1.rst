@@ -173,8 +173,15 @@ minutes beside the views and the own checks::
 slew 42.37 ps, drop 1.109%, 1.087% and 0.491% on ``VDD``, ``VSS`` and ``VDD_SENSOR``, mutants 26 of 30 and 18 of
 20: all as run 023's. ``exceptions`` passes with five exceptions, each with its reason and each matching a path.
 
-The release bars (``--release``) ran after the record was written, on the same databases (run 026's record gives
-their verdict once that run has ended).
+The release bars (``--release``) ran after the record was written, on the same databases, and took 61 minutes
+beside CI::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS clutha_hle: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The script ended with status 0 at 03:18, 5 hours 55 minutes after its start in the second session, of which the
+ECO stage took 3 hours 10 minutes, the final stage, the change and the GDS 46 minutes, the complete sign-off 58
+minutes and the release bars 61 minutes.
 
 Beside it, on the same databases:
 

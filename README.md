@@ -87,12 +87,12 @@ Open:
 | 1.0 | `b196185` | run 018, SIGNOFF PASS | the block at full size, signed off at SS, TT and FF |
 | 1.1 | `27d1c1a` (flow), `4362e71` (run 021's record and figures) | run 021, SIGNOFF PASS under the release bars | a flow that repeats, spare cells, resolved hand-off SDCs, the sensor views and spare list in the hand-off set, block files, the window's properties as assertions, row-end straps that end above their rows, ECO rounds that split slow clock nets and clear marker sites |
 | 1.2 | `3d1c3f7` (flow and change), `69da70a` (the `make signoff` rule), `7293551` (run 023's record and figures) | run 023, SIGNOFF PASS under the release bars | a metal-only change on ten spares of cluster `north3`: `STATUS.alarm_seen`'s clear guarded by the alarm level and the new `STATUS.overflow_seen`; masks M2 to M4 and V1 to V3 only |
-| 1.2.1 | `81fa23d` (layout, as release 1.2) with the func SDC of `ca04f93`; `eco/release_1_2_1/signoff.sh` | run 026, SIGNOFF PASS (the complete run with the record; the release bars ran after it, run 026's record) | release 1.2's block under the func SDC that bounds the alarm's leg from its capture flop to the synchronizer (300 ps); no mask changes, the hand-off SDCs of func mode do |
+| 1.2.1 | `81fa23d` (layout, as release 1.2) with the func SDC of `ca04f93`; `eco/release_1_2_1/signoff.sh` | run 026, SIGNOFF PASS under the release bars | release 1.2's block under the func SDC that bounds the alarm's leg from its capture flop to the synchronizer (300 ps); no mask changes, the hand-off SDCs of func mode do |
 | 1.3 | in development (mainline) | none yet | standard-cell power recovery on a new base: 193 clock gates and threshold recovery; every mask changes, the pins do not |
 
 A release is built from its commit. Release 1.2.1: `eco/release_1_2_1/signoff.sh DIR` from commit `ca04f93`
 or later, which clones `81fa23d` into DIR, builds release 1.2 there, signs it off with the calling checkout's
-func SDC and writes the record in the clone (run 026: about 9 h 30 min on this machine over two sessions, of
+func SDC and writes the record in the clone (run 026: about 10 hours on this machine over two sessions, of
 which the base's detailed route took 2 h 3 min and the ECO stage's rounds 3 h 10 min); it is outside `make ci`
 and `make signoff`. Release 1.2: a clone of `81fa23d` and `make signoff` (release 1.1's base, the comparisons
 with run 021, the change and both sign-off runs, about 4 h 40 min in run 023). Release 1.1: a clone of `27d1c1a`
